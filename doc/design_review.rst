@@ -1,0 +1,216 @@
+Coot-HZP design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Rows DR-1 to DR-17 are their findings. Rows DR-18 to
+DR-23 are cases from a second review of the plan. Each row gives the failing
+case, its severity, the fix taken into the specification or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+``test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Raw tiles back to back at 16 lanes need a beat every cycle, but the
+       format of a tile is known only from ``tile_tuser`` 650 ps into the
+       cycle. Scheduling from registered state loses a cycle per tile (80
+       cycles per tile and lane product against 64.64).
+     - The ``tile_tready`` flop's input uses ``tile_tvalid``, ``tile_tlast``
+       and ``tile_tuser[19:18]`` at the pins, about 250 ps, with the flop
+       beside them. No beat is taken early.
+     - ``test=workload`` (``tile_rate``), placed and signed-off timing of the
+       ``tile_tready`` path
+   * - DR-2
+     - serious
+     - A cleared tile whose bound closes in its fourth group slot reaches the
+       writer 11 cycles after its only beat (14 at 8 lanes), against 9.
+     - A cleared tile's only group carries the end of the tile.
+     - ``test=latency``, every format and a cleared tile followed by a raw one
+   * - DR-3
+     - serious
+     - A read-back child for parent row 1 arrives before row 0 has opened its
+       slot. An empty mask cannot tell the rows apart, and two parents' bounds
+       mix.
+     - A row parity bit per slot. A child opens or joins a slot only with
+       matching parity.
+     - ``test=partial`` with read data faster than the tiles
+   * - DR-4
+     - serious
+     - The top entry waits in the writer's output register with
+       ``m_axi_awready`` low. The FIFO is empty and no response is owed, so
+       done is reported before the entry is written.
+     - Done when the count of acknowledged entries equals the expected count.
+       A lone entry is written with half the strobes.
+     - ``test=axi_backpressure``, ``irq_done`` checked against the last write
+       response
+   * - DR-5
+     - serious
+     - After a core reset alone, the new job's W beats complete an old burst,
+       old read data is merged as read-back and old responses count toward
+       done. A tile begun before the reset is taken as a new first beat.
+     - An AXI tracker reset only with both domains completes owed W beats with
+       zero strobes, drops old responses and data, and drains the tile
+       stream. The core stays busy until all of it is done (see DR-19 and
+       DR-21).
+     - ``test=core_reset``, a reset in each AXI phase and inside a tile, then
+       a new job checked in full
+   * - DR-6
+     - serious
+     - A transfer in the first fabric cycle after reset, while a reset
+       synchronizer still holds the AHB logic, completes OKAY and is lost.
+     - The fabric reset is ``ahb_hresetn`` itself, synchronous to
+       ``fabric_clk`` and timed as an AHB input.
+     - ``test=first_access``, a transfer in the first cycle after each reset
+   * - DR-7
+     - serious
+     - Software writes start and at once the next job's base address. The
+       core copies the registers while the request is held, and the copy is
+       torn or takes the new value.
+     - Shadow registers load once, on the synchronized request's rising edge.
+       Configuration writes wait while the request or acknowledge is high.
+     - ``test=ahb_after_start``, the job's addresses checked
+   * - DR-8
+     - serious
+     - A fabric reset during job A, then job B. Job A's done is reported as
+       B's, or B's configuration overwrites A's shadow registers.
+     - A start is raised only while the core is idle. After its reset the
+       fabric ignores done reports until its own start is acknowledged.
+     - ``test=fabric_reset``, done, interrupt and both jobs' memory checked
+   * - DR-9
+     - serious
+     - After a core reset mid-job, scoreboard masks and FIFO pointers behind
+       clock gates with low enables miss the synchronous reset, and the next
+       job finds slots occupied.
+     - ``hzp_clock_gate`` ORs the domain reset into the enable of every gate
+       whose registers have a reset.
+     - ``test=core_reset`` with a new job over the same slots, four-state
+       reset simulation
+   * - DR-10
+     - serious
+     - The SRAM model charges 1.345 pJ on every edge of each clock pin,
+       enabled or not, 5.4 mW per SRAM at 1 GHz. With the locked 2 mW, the
+       grid near the SRAMs carries 3.7 times the planned current.
+     - Each SRAM clock pin has its own clock gate on the registered request.
+       The grid is sized for the SRAM power that sign-off reports.
+     - sign-off power and IR drop on the final layout, ``test=idle`` power
+   * - DR-11
+     - serious
+     - The limit of 100,000 cells lets synthesis reach 150,000 against an
+       estimate of 50,000.
+     - None. The count is an estimate and synthesis settings move it by half,
+       so the limit stays a ceiling. The planned size is held by
+       ``DECODE_LANES`` at first synthesis and by the placed count reported
+       against 50,000.
+     - first synthesis and placement cell counts in the run records
+   * - DR-12
+     - minor
+     - ``DECODE_LANES`` of 9 to 15 gives ceil(64 / lanes) cycles per tile and
+       misses the rate goal (65 to 75).
+     - Only 8 and 16 are accepted. Elaboration fails on any other value.
+     - elaboration with another value fails
+   * - DR-13
+     - minor
+     - The last group of a 16-bit tile needs the base from beat 0 and deltas
+       from beats 1 and 2. A two-beat window that includes the port register
+       has lost the base.
+     - A base register for the whole tile and two beats of window behind the
+       port registers.
+     - ``test=formats``, distinct bytes in every position
+   * - DR-14
+     - minor
+     - Two level-1 banks were said to let a read-back beat land at once, but
+       both entries of a beat belong to one parent and one bank.
+     - The banks are for capacity (256 slots). Two entries of one parent in a
+       beat are merged first and count as two children.
+     - ``test=partial``, top-edge read-back with even and odd first columns
+   * - DR-15
+     - serious
+     - The shared level-3 to level-9 pipeline feeds its releases back into
+       its own queue. Read-back data and level-2 releases fill the queue and
+       the pipeline stops for good.
+     - A request enters only with room reserved for its release, and entries
+       at least as many as the pipeline's depth are kept for its own
+       releases.
+     - ``test=partial``, a 4096-wide rectangle whose edges straddle every
+       level
+   * - DR-16
+     - minor
+     - A 128-bit read-back beat can cover an entry that the job also writes,
+       so a read and a write can meet on one address.
+     - That half is discarded, and the interface specification states that
+       its order against the write is free.
+     - interface specification, ``test=partial``
+   * - DR-17
+     - decision
+     - On a 100x60 surface the edge tiles hold pixels outside the surface, and
+       whether they count was not stated.
+     - Width and height are in pixels, and samples outside the surface take
+       no part in a bound, in the model and the RTL alike.
+     - ``test=odd_surface``
+   * - DR-18
+     - serious
+     - On a 64x128 surface with the rectangle at tile columns 0 to 3, a
+       level-3 parent needs one level-2 child from releases and one from
+       memory. With slow read data the release for parent row 1 reaches the
+       queue head while row 0 still holds the slot, and the read data that
+       would release row 0 waits behind it. The job hangs.
+     - Each level takes its children as one stream in raster order of the
+       expanded range, choosing releases or read-back by position, so no
+       child of row R+1 is ever ahead of a child of row R.
+     - ``test=partial`` with slow read data and narrow rectangles
+   * - DR-19
+     - serious
+     - A core reset alone takes AW, W and AR valids low before they are
+       accepted. An arbiter that has granted can lock, and a W beat already
+       accepted pairs with the next job's first address.
+     - The AXI output registers and valids are in the tracker's reset group.
+       An offer made stays stable until accepted, a write offered on one
+       channel is completed on the other, and no new offer is made during the
+       reset.
+     - ``test=core_reset`` with a memory model that checks that VALID and
+       payload hold until READY
+   * - DR-20
+     - serious
+     - A fabric reset during the configuration copy clears the AHB registers
+       while the core copies them, so a job starts with mixed or zero
+       addresses and writes to the wrong memory.
+     - The configuration registers have no reset and keep their values
+       through ``ahb_hresetn``. Only control and handshake state resets.
+     - ``test=fabric_reset`` in each cycle of the start handshake
+   * - DR-21
+     - serious
+     - After a core reset the depth cache, cancelled, never sends the rest of
+       a tile, so the tracker waits for ``tile_tlast`` forever. A first beat
+       already offered cannot be withdrawn and becomes the next job's first
+       tile.
+     - The cache must finish any tile it has offered. After a core reset the
+       block takes and drops whole beats and stays busy until software writes
+       ``CTRL.FLUSHED``.
+     - ``test=core_reset`` inside a tile and between tiles, ``test=drain``
+   * - DR-22
+     - serious
+     - A start written while a long job runs is either held, so a following
+       configuration write stalls the AHB bus for up to 1 ms (or forever with
+       the core in reset), or dropped, so software waits for a done that never
+       comes.
+     - A start while the core is busy or in reset is rejected with
+       ``ERR_START``. Wait states occur only after a request is raised, and a
+       core reset withdraws the request and ends them.
+     - ``test=busy_start``, ``test=core_reset`` during the start handshake
+   * - DR-23
+     - serious
+     - The row pitch of a level in memory was not defined. On a 24-pixel-wide
+       surface entry (row 1, column 0) is at base + 24 if rows are packed or
+       base + 32 if rows are aligned, and software can disagree with the
+       block while its own tests pass.
+     - Entry (k, r, c) is at base_k + 8 (r cols_k + c) with base_k 16-byte
+       aligned, in the writer, the read-back unit and the model.
+     - ``test=odd_surface`` and ``test=partial`` against the reference model

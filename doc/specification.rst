@@ -1,0 +1,978 @@
+Coot-HZP specification
+======================
+
+Coot-HZP rebuilds the hierarchical-Z pyramid of a depth surface in the render
+backend of a desktop GPU. The chip carries twelve copies, one beside each
+32-bit GDDR6 controller. Each copy takes compressed 8x8 depth tiles from the
+partition's depth cache at up to 64 bytes per cycle, computes the min/max bound
+of every tile, folds the bounds into a pyramid of up to ten levels and writes
+every finished entry to memory over an AXI4 master. Software programs a job
+(surface size, update rectangle and one base address per level) through an
+AHB-Lite slave and is told of its end by an interrupt.
+
+The block is one flat ASAP7 macro. Its core clock (``core_clk``) runs at
+1.0 GHz, which matches the controller's 64 GB/s at 64 bytes per cycle. The
+register interface runs on the fabric clock (``fabric_clk``, 250 MHz),
+asynchronous to the core clock. Four ``fakeregfile_128x64`` two-port SRAMs hold
+the partial bounds of pending parents. The planned size is about 50,000 placed
+cells with 16 decode lanes.
+
+Everything seen at the ports and registers, including the tile formats, the
+job geometry and the memory layout, is specified in the interface
+specification. This document describes how the block meets it.
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+A tile enters through 512-bit port registers on the north edge. The decode
+lanes expand it into 32-bit samples, 16 per cycle, and a min/max tree reduces
+them to the tile's level-0 bound. The level engine sends every level-0 bound to
+the writer and folds each 2x2 group of children into their parent one level
+up, holding incomplete parents in the SRAMs. Where a parent straddles the edge
+of the update rectangle, its outside children are read back from memory. The
+writer turns finished entries into AXI write bursts and ends the job when the
+last entry has been acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``hzp_tile_rx``
+     - Port registers, registered ``tile_tready``, base register, two-beat
+       window, beat schedule, expected tile position and order checks, edge
+       sample masks, bound credits
+   * - ``hzp_decode_lane``
+     - One per lane (``DECODE_LANES``). Selects a sample or delta from the
+       window, adds the base and replaces -0.0
+   * - ``hzp_minmax_tree``
+     - Reduces the lanes to one min and one max per cycle and accumulates the
+       groups of a tile into its level-0 bound
+   * - ``hzp_level_engine``
+     - Bound buffer, child streams, merge pipelines and the four SRAMs
+   * - ``hzp_scoreboard``
+     - Child mask and row parity of every pending parent
+   * - ``hzp_readback``
+     - Read requests for children outside the rectangle and one return
+       buffer per child level
+   * - ``hzp_writer``
+     - Entry FIFO, address generation, pairing, write responses and the count
+       of acknowledged entries
+   * - ``hzp_job_ctrl``
+     - Level count, expected entry count, job activity and completion, error
+       flags
+   * - ``hzp_axi_tracker``
+     - AXI output registers, ``m_axi_bready`` and ``m_axi_rready``, outstanding
+       transfers and the drain after a core reset
+   * - ``hzp_ahb_regs``
+     - AHB-Lite slave, registers and interrupt (fabric domain)
+   * - ``hzp_cfg_cdc``
+     - Start and done handshakes, shadow configuration, flush pulse and reset
+       visibility between the domains
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``hzp_sram_2p``, ``hzp_clock_gate``, ``hzp_sync`` and ``hzp_reset_sync``).
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous one.
+
+Decode
+~~~~~~
+
+A tile occupies the lanes for 64 / ``DECODE_LANES`` cycles whatever its format
+(four cycles at 16 lanes). Each cycle of a tile is a group of
+``DECODE_LANES`` consecutive samples. Only 8 and 16 are accepted, because ``DECODE_LANES`` must divide 64, and
+elaboration fails on any other value.
+
+The first beat's base (bytes 0 to 3) is kept in a base register for the whole
+tile. Behind the port registers a window holds the two previous beats, which
+covers the last group of a tile with 16-bit deltas (base from beat 0, deltas
+from beats 1 and 2). In the first cycle of a group each lane selects its delta
+or raw sample from the port registers and window into its operand register,
+together with the sample's mask bit. In the second cycle it adds the base
+modulo 2^32, replaces 0x80000000 by 0x00000000 and registers the decoded
+sample. A masked sample (outside the surface) takes no part in the tree.
+
+A beat is taken no earlier than one cycle before the first group that needs
+it. Because the payload is packed without gaps, the beat that carries a tile's
+last samples always feeds the tile's last group. The latency counted from that
+beat therefore does not depend on the format. A cleared tile has one beat, and its
+only group carries the end of the tile, so its bound closes at once and its
+remaining group slots stay empty.
+
+For back-to-back raw and 16-bit tiles at 16 lanes the block must take a beat
+in every cycle, and whether the next cycle takes a beat depends on the format
+of the first beat arriving now. The input of the ``tile_tready`` flop is
+therefore computed from ``tile_tvalid``, ``tile_tlast`` and
+``tile_tuser[19:18]`` at the pins, and from registered state. No other logic
+uses those pins before a register. The flop and its few gates are placed next
+to those pins. ``tile_tready`` rises from idle only after a registered
+``tile_tvalid`` has been seen, so the port registers, whose clock gate is
+enabled by registered ``tile_tready``, stop at idle.
+
+The receiver starts a tile only while it holds one of eight bound credits.
+A credit is spent when a tile's first beat is taken and returned when the
+level engine takes the bound out of its eight-entry bound buffer, so that
+buffer never overflows and the front end needs no ready signal from the back
+end.
+
+The receiver keeps the expected row and column of the next tile. The bound is
+always stored at the expected position and the edge masks follow from it. The
+order and ``tile_tlast`` checks only raise error flags.
+
+Min/max tree and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree reduces one group per cycle, one compare-select level per cycle
+(16 to 8, 8 to 4, 4 to 2 and 2 to 1 at 16 lanes). Each node computes the
+unsigned min and the unsigned max of its two inputs in parallel and treats a
+masked input as absent. The tile accumulator merges the groups of one tile and
+hands the level-0 bound to the level engine with its valid bit on the group
+that carries the end of the tile.
+
+.. list-table:: Cycles from the edge that captures a tile's last beat
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - 16 lanes
+     - 8 lanes
+   * - 0
+     - last beat in the port registers
+     - last beat in the port registers
+   * - 1
+     - lane operand register
+     - operand register, first of the beat's two groups
+   * - 2
+     - decoded sample register
+     - operand register of the last group
+   * - 3
+     - tree, 16 to 8
+     - decoded sample register of the last group
+   * - 4
+     - tree, 8 to 4
+     - tree, 8 to 4
+   * - 5
+     - tree, 4 to 2
+     - tree, 4 to 2
+   * - 6
+     - tree, 2 to 1
+     - tree, 2 to 1
+   * - 7
+     - tile accumulator (level-0 bound)
+     - tile accumulator (level-0 bound)
+   * - 8
+     - writer input register and level-1 child request
+     - writer input register and level-1 child request
+
+The specification's limit is 9 cycles without contention, so one cycle is
+spare at either width. At 8 lanes a raw tile's last beat feeds two groups and
+the tree is one level shorter, which again gives 8. The other formats feed
+only the last group from their last beat and finish a cycle earlier at 8
+lanes. Level-0 bounds have priority in the arbitration into the writer, so a
+bound that leaves the accumulator in cycle 7 is in the writer input register
+(the level engine's entry output register) in cycle 8 when no other entry
+holds it.
+
+Level engine
+~~~~~~~~~~~~
+
+Because tiles arrive in raster order, every level above 0 holds one row of
+pending parents, one slot per parent column. The slots live in four SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Instance
+     - Holds
+     - Address
+   * - ``u_l1_bank0``
+     - level-1 partials of even parent columns
+     - parent column bits 7:1
+   * - ``u_l1_bank1``
+     - level-1 partials of odd parent columns
+     - parent column bits 7:1
+   * - ``u_l2``
+     - level-2 partials
+     - parent column bits 6:0
+   * - ``u_l3up``
+     - level-3 to level-9 partials
+     - 128 - 2^(10-k) + column (level 3 at 0 to 63, level 9 at 126)
+
+An SRAM word is one partial entry (min in bits 31:0, max in bits 63:32). A
+merge pipeline serves each SRAM (level 1 may use one pipeline over both banks,
+because its child stream carries at most one child per cycle). A request reads
+the slot's partial, the SRAM output is registered, the child is merged (unsigned
+min and max in parallel) into a merged register, and the result is written
+back in the next cycle. The first child of a free slot is written without a
+merge. Because the SRAM returns the old word when the same address is read and
+written on one edge, the merged register and any write still in flight bypass
+the SRAM for the same slot. A child merged into a pending partial is therefore
+usable on the next cycle, and two children of one parent in consecutive cycles
+give the same result as two separate merges.
+
+**Child streams.** Each level k from 1 to L-1 consumes its children as one
+stream in raster order of the child level over the expanded range E_k
+(interface specification, section Job geometry). Positions inside the written
+range of level k-1 come from level k-1 (tile bounds for level 1, releases of
+level k-1 otherwise). Positions outside it come from that level's read-back
+stream. A small selector at the head of each level's input takes the next
+child from whichever source owns the next position and waits for it if it has
+not arrived. Releases of level k-1 appear in raster order of its written range
+by construction, and read-back delivers each level's entries in raster order,
+so both sources are already sorted.
+
+The single sorted stream is what keeps the engine free of deadlock. With
+separate queues a child of parent row R+1 can stand at the head of a queue
+while the read-back entry that completes parent row R waits behind it. For
+example, on a 64x128 surface with the rectangle at tile columns 0 to 3, a
+level-3 parent needs level-2 column 0 from releases and column 1 from memory.
+If the read data is slow, the release for parent row 1 reaches the queue head
+first, cannot join the slot that row 0 still holds, and blocks the read data
+that would release row 0. In raster order every child of parent row R comes
+before any child of row R+1, so the head never waits for an entry behind it.
+
+**Releases.** A parent is released when its child mask is full. The parent
+goes to the writer and, below level L-1, into the child stream of level k+1.
+The slot's mask then clears and its parity toggles. A child request of level k
+enters a pipeline only when room is reserved for the release it may cause, in
+the writer path and in the input of level k+1. This rule matters most for
+levels 3 to 9, which share the ``u_l3up`` pipeline and feed its releases back
+into its own inputs. Each level k of 3 and above has its own small input queue
+of level k-1 releases, arbitrated with read-back data. Entries are kept in the
+shared pipeline's input path for its own releases, at least as many as the
+pipeline is deep. Read-back data and level-2 releases can then never fill it.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds a 4-bit child mask and a row parity bit for each of the
+511 slots (256 at level 1, 128 at level 2, 127 at levels 3 to 9) in
+flip-flops. At job start every mask is cleared and the parity of each level's
+slots is set to bit 0 of that level's first parent row (R0_k). A child may open
+or join a slot only if its parent row's parity equals the slot's parity. When
+a slot opens, children that lie outside the level grid are marked present.
+Children inside the grid but outside the written range arrive from read-back
+and count like any other child.
+
+With sorted child streams the parity check fails only for the few cycles in
+which the previous row's release of the same slot is still in the pipeline,
+which happens when the expanded range is one or two columns wide. The stream
+stalls for those cycles.
+
+Read-back
+~~~~~~~~~
+
+For each child level j from 0 to L-2, ``hzp_readback`` reads the level-j
+entries at positions in E_{j+1} outside the written range of level j, in
+raster order, and delivers them through its own return buffer to level j+1's
+child stream. These positions are at most one row above and one row below the
+level's written range and one column to its left and right. The AXI fields and
+burst rules are in the interface specification, section Read-back.
+
+All reads carry the same ID, so the memory returns them in order on one R
+channel. If one level's buffer could stall that channel, data for another
+level would wait behind it and the engine could stop. A read is therefore
+issued only when its level's return buffer has space reserved for every needed
+entry of the whole burst, and ``m_axi_rready`` is high whenever the block is
+out of reset. The entry of a 128-bit beat that is not needed (because the job
+writes it, or because it lies outside the range) is discarded and takes no
+buffer space. Two needed entries of a beat that share a parent are merged with
+each other before the request and count as two children. A level's buffer
+drains only into its own child stream, and its oldest reservation is always the
+next entry that stream needs. Every level therefore makes progress. Reads run ahead of
+the tiles as far as the buffer allows, which hides the memory latency on
+the rectangle's side columns.
+
+Writer and job completion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer takes one entry per cycle from the level engine into its FIFO. Its
+``entry_ready`` is a registered not-almost-full, with room for every entry
+already in flight toward it. It computes each entry's address
+(base_k + 8 * (r * cols_k + c)), with the multiply pipelined over two cycles,
+and pairs two entries of one level into a full 16-byte write when they are
+consecutive in its input at A and A + 8 with A 16-byte aligned. Every other
+entry is written alone with half the strobes. Up to 16 writes are outstanding.
+The AW, W and AR output registers belong to ``hzp_axi_tracker``, and the AXI
+inputs land in skid registers, so no path runs from an ``m_axi_*`` input into
+the scoreboard in one cycle.
+
+The writer counts acknowledged entries from the job start (a paired write
+counts two). The job is done when that count equals the job's expected entry
+count, which ``hzp_job_ctrl`` computes over a few cycles after the start.
+Completion does not depend on an empty FIFO, because the last entry can still
+wait in an output register for ``m_axi_awready`` when the FIFO is already
+empty. An error response still counts its entries as acknowledged.
+
+``hzp_job_ctrl`` derives the level count and the per-level ranges from the
+shadow configuration after ``job_start``. The first tile cannot arrive earlier
+than three cycles after ``job_start``, which leaves that time for registering
+the derived values.
+
+Registers
+---------
+
+The register map, reset values and access types are in the interface
+specification, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Offset
+     - Register
+     - Use
+   * - 0x000
+     - ``ID``
+     - identification and ``DECODE_LANES``
+   * - 0x004
+     - ``CTRL``
+     - start, interrupt enable, flush confirmation
+   * - 0x008
+     - ``STATUS``
+     - busy, done, error causes, drain and core reset
+   * - 0x00C
+     - ``SIZE``
+     - surface width and height in pixels
+   * - 0x010
+     - ``RECT_COLS``
+     - first and last tile column of the update rectangle
+   * - 0x014
+     - ``RECT_ROWS``
+     - first and last tile row of the update rectangle
+   * - 0x018
+     - ``ENTRIES``
+     - entries acknowledged by the last completed job
+   * - 0x100 + 8k
+     - ``BASE_LO(k)``
+     - level-k base address, bits 31:4
+   * - 0x104 + 8k
+     - ``BASE_HI(k)``
+     - level-k base address, bits 39:32
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``core_clk``
+     - 1.0 GHz
+     - every unit except the AHB registers and the fabric half of the
+       crossings, and the four SRAMs
+   * - ``fabric_clk``
+     - 250 MHz
+     - ``hzp_ahb_regs``, fabric half of ``hzp_cfg_cdc``
+
+Both clocks must run while either reset is asserted, because every reset is
+synchronous.
+
+``core_rst_n`` passes ``hzp_reset_sync`` (two flops on ``core_clk``) and
+becomes ``core_reset``. ``scan_mode`` selects the pin directly. ``ahb_hresetn``
+is the AHB-Lite bus reset, asserted and released on ``fabric_clk`` edges, so it
+is timed like the other AHB inputs and used directly in the fabric domain. The
+fabric logic therefore leaves reset on the first edge at which the AHB master
+can start a transfer. The core sees the AHB reset through an ``hzp_sync`` as
+``fabric_reset``. A clock gate whose registers have a reset ORs the domain's
+reset into its enable. A reset then reaches registers whose own enable is
+low.
+
+**Core reset alone.** Every core unit resets, except ``hzp_axi_tracker``. A
+running job is aborted and reports no done. While ``core_reset`` is high,
+``tile_tready``, ``m_axi_bready`` and ``m_axi_rready`` are low and no new AXI
+request is offered. An AXI offer already made stays stable until it is
+accepted, because AXI forbids withdrawing VALID. The tracker then completes
+every owed W beat with ``m_axi_wstrb`` at zero and accepts and drops the read
+data and write responses still due. Because the reset began while the tracker
+was out of reset, the tracker also enters drain mode. The fabric sees
+``STATUS.CORE_RESET`` and ``STATUS.BUSY``, and a start request still high is
+withdrawn with ``ERR_START``.
+
+**Fabric reset alone.** The AHB registers reset, except the configuration
+registers, which have no reset and keep their values. A handshake in progress
+is abandoned. The core is not affected: a job it has started runs to
+completion without a done, and after its reset the fabric ignores done reports
+until a start of its own has been acknowledged.
+
+**Both together.** Everything resets, including the tracker, whose reset is
+``core_reset & fabric_reset`` in the same core cycle. No drain starts. This is
+the power-up reset, and it also withdraws any AXI offer, so it may only be used
+while the memory interconnect and the depth cache are reset as well.
+
+**Minimum lengths.** Each reset must last long enough for the other domain's
+two-stage synchronizer to see it. A level is captured for certain once it spans
+one full period of the sampling clock plus the capture window, and the stage
+after it then holds it for as long as the level lasts.
+
+* ``core_rst_n`` low for at least 16 core cycles. 16 ns is four fabric
+  periods, so at least three fabric edges sample the reset and the fabric's
+  ``CORE_RESET`` is high for at least two fabric cycles, enough to withdraw a
+  pending start request. The core itself needs only two cycles for its
+  synchronizer and one for the synchronous reset.
+* ``ahb_hresetn`` low for at least 2 fabric cycles. 8 ns is eight core
+  periods, so ``fabric_reset`` is high for at least six core cycles whatever
+  the phase between the clocks. The fabric logic itself needs one edge.
+* At power-up ``ahb_hresetn`` must be low for at least 2 fabric cycles while
+  ``core_rst_n`` is low, so the synchronized resets overlap by several core
+  cycles and the tracker resets.
+
+Clock-domain crossings
+----------------------
+
+Every crossing passes a two-flop ``hzp_sync`` or is qualified by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Direction
+     - Method
+   * - start request and acknowledge
+     - both
+     - four-phase handshake, each level through ``hzp_sync``
+   * - configuration (``SIZE``, ``RECT_*``, ``BASE_*``)
+     - to core
+     - shadow copy once, on the rising edge of the synchronized request
+   * - done request and acknowledge
+     - both
+     - four-phase handshake
+   * - error flags and entry count
+     - to fabric
+     - held stable with the done request and copied on its synchronized edge
+   * - flush confirmation
+     - to core
+     - handshake turned into one ``stream_flushed`` pulse in the core
+   * - ``core_busy``, drain state
+     - to fabric
+     - ``hzp_sync`` per bit, read as ``STATUS.BUSY`` and ``STATUS.DRAINING``
+   * - ``core_rst_n`` pin
+     - to fabric
+     - ``hzp_sync`` on ``fabric_clk`` of the raw pin, read as
+       ``STATUS.CORE_RESET``
+   * - ``ahb_hresetn``
+     - to core
+     - ``hzp_sync`` on ``core_clk``, used as ``fabric_reset``
+
+The configuration copy is a qualified crossing. The source registers are
+written by earlier AHB transfers and cannot change while the request or the
+acknowledge is high, because a configuration write then gets wait states.
+They also keep their values through a fabric reset. The error flags and entry
+count are loaded one cycle before the done request rises and held until the
+acknowledge falls. The core takes a start only on a rising edge of the
+synchronized request that it has seen low after its own reset, so a request
+left high across a core reset never starts a job.
+
+``CORE_RESET`` is taken from the raw pin, because the core half of the
+crossing is itself in reset and cannot report it. The minimum core reset
+length makes the pin visible to the fabric.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+one core period (1.0 ns) with ``set_false_path -hold``. A qualifier needs at
+least two edges of the receiving clock (2 ns in the core, 8 ns in the fabric)
+to pass its synchronizer, so data that arrives within 1 ns of its launch is
+settled before it is sampled, and the bits of one bus cannot skew by more than
+that. Clock groups and blanket false paths are not used.
+
+Power
+-----
+
+The specification's targets are standard-cell power at idle (clock running, no
+tiles) at most 15% of full load, and at a quarter of the full tile rate at
+most 40%, measured at TT, 0.7 V, 25 C with the testbench's activity. Both
+require that almost no register is clocked without new data.
+
+**Clock gates.** At least 90% of flip-flops sit behind ``hzp_clock_gate``
+instances, one per pipeline stage or register bank of at least about eight
+flops: port registers, window, lane operand and sample registers, tree levels,
+accumulator, bound buffer, queues, merge registers, SRAM-side registers,
+scoreboard banks, FIFO storage, return buffers, AXI output registers, shadow
+and configuration registers. Only small control state machines stay ungated.
+``scan_en`` opens every gate in scan shift.
+
+**Port registers.** The 512 data flops cannot take a gate enable from
+``tile_tvalid``, which arrives 650 ps into the cycle. Their gate takes the
+registered ``tile_tready`` instead, and ``tile_tready`` stays low until a
+registered ``tile_tvalid`` has been seen, so the port registers are clocked
+only while beats are being taken.
+
+**Operand isolation.** The window is broadcast to every lane. Each lane's
+operand register is enabled only in cycles in which a group is decoded. It
+holds its last value otherwise, and the lane adder and the tree behind it do not
+toggle.
+
+**SRAM clock gates.** The SRAM's Liberty model charges 1.345 pJ on every rising
+and every falling edge of ``rclk`` and of ``wclk``, enabled or not. Ungated,
+that is 2.69 mW per clock pin and 5.38 mW per SRAM at 1 GHz. ``hzp_sram_2p``
+therefore gives each clock pin its own gate, enabled by the registered read or
+write request.
+
+**Threshold voltage.** LVT is the main threshold. SLVT is used only on paths
+that need it and is limited to 25% of cells. RVT may replace LVT where slack
+allows, to save leakage.
+
+Floorplan and clocking
+----------------------
+
+The outline is 3:2, width to height, and is sized at RTL freeze for 54%
+utilization of cells, taps and macros over the core. Signals use M1 to M7. M8
+and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - north band, within about 10 um of the edge
+     - port registers, base register and window, ``tile_tready`` flop beside
+       its pins
+   * - below it, sixteen columns
+     - decode lanes, lane i under ``tile_tdata[32i+31:32i]``
+   * - centre
+     - min/max tree converging on the tile accumulator
+   * - middle band, west of centre
+     - ``u_l1_bank0`` and ``u_l1_bank1`` facing each other across the level-1
+       merge logic
+   * - middle band, east of centre
+     - ``u_l2`` and ``u_l3up`` facing each other across their merge logic,
+       scoreboard between the two pairs
+   * - south band
+     - writer (west half, near the write channels) and read-back (east half,
+       near the read channels), AXI tracker between them
+   * - west strip
+     - AHB registers, fabric clock tree and crossings
+
+The SRAM has all its signal pins on one edge on M4, along the west edge in R0.
+Each pair faces its pins inward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Instance
+     - Orientation
+     - Pin edge
+     - Position
+   * - ``u_l1_bank0``
+     - MY
+     - east
+     - west of the level-1 merge logic
+   * - ``u_l1_bank1``
+     - R0
+     - west
+     - east of the level-1 merge logic
+   * - ``u_l2``
+     - MY
+     - east
+     - west of the level-2 and level-3 merge logic
+   * - ``u_l3up``
+     - R0
+     - west
+     - east of the level-2 and level-3 merge logic
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge
+     - Ports
+     - Order
+   * - north
+     - ``tile_*``
+     - ``tile_tdata`` in bit order from west to east above the lanes,
+       ``tile_tvalid``, ``tile_tlast``, ``tile_tuser`` and ``tile_tready``
+       together
+   * - south
+     - ``m_axi_*``
+     - write channels (AW, W, B) in the west half, read channels (AR, R) in
+       the east half, each bus in bit order
+   * - west
+     - ``ahb_*``, ``irq_done``, ``fabric_clk``, ``ahb_hresetn``
+     - ``fabric_clk`` at the middle of the strip, buses in bit order
+   * - east
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``
+     - ``core_clk`` at the middle of the edge
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the standard-cell rows
+   * - M5, M6
+     - straps, M5 also over the SRAMs' M4 supply pins
+   * - M7
+     - straps that carry the via stack to M8
+   * - M8, M9
+     - straps at the pitch that meets the static drop limit, the M9 straps
+       being the block's supply pins
+
+The core clock enters on the east edge and is built as one balanced tree. Port
+registers of every interface sit within 5% of the period (50 ps) of the tree's
+mean arrival, which is the reference of the port budgets. The clock gates of
+the SRAMs hang on the register tree, not on a separate macro tree. The fabric
+clock has a small tree of its own in the west strip.
+
+Scan
+----
+
+The block has 16 scan chains. Chains 0 to 14 are on ``core_clk`` and chain 15
+is on ``fabric_clk``. No chain crosses a domain. Chains are balanced in
+length within each domain. Flops are swapped to SDFH cells after floorplan and
+stitched in placement order after global placement. SDFH has only a QN output,
+so a chain inverts its data at every flop it passes, and the shift check
+expects the resulting polarity at ``scan_out``. No chain ends on a
+synchronizer's first stage, because that flop's output may be metastable in
+function and must load only the second stage, not a port wire. In scan shift
+(``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns, every clock
+gate is open and ``core_rst_n`` reaches the core without the synchronizer. The
+scan ports stand in the RTL with outputs tied low and are listed as inserted.
+
+Sizes and margins
+-----------------
+
+Figures in this section are estimates until synthesis and layout replace them
+in the table under Measured results.
+
+Area
+~~~~
+
+The area is estimated from the storage that the function needs, with SDFHx1
+scan flops of 0.365 um2 and about 0.09 um2 for an average logic cell.
+
+.. list-table:: Flip-flops by unit (estimate, 16 lanes)
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Storage
+     - Flops
+   * - ``hzp_tile_rx``
+     - port registers (534), base (32), window (2 x 512), control
+     - 1,650
+   * - ``hzp_decode_lane`` x 16
+     - operand and sample registers, about 68 per lane
+     - 1,100
+   * - ``hzp_minmax_tree``
+     - 512 + 256 + 128 + 64 node bits, accumulator
+     - 1,050
+   * - ``hzp_level_engine``
+     - bound buffer (8 x 64), merge pipelines, level queues
+     - 3,300
+   * - ``hzp_scoreboard``
+     - 511 x (4 + 1)
+     - 2,560
+   * - ``hzp_job_ctrl``
+     - per-level ranges, counters, expected count
+     - 500
+   * - ``hzp_writer``
+     - entry FIFO, address pipeline, counters
+     - 1,200
+   * - ``hzp_readback``
+     - nine read contexts, return buffers (8 + 8 x 4 entries)
+     - 3,000
+   * - ``hzp_axi_tracker``
+     - AW, W and AR output registers, counters
+     - 330
+   * - ``hzp_ahb_regs``
+     - configuration (422), control, status, bus phase
+     - 550
+   * - ``hzp_cfg_cdc``
+     - shadow configuration (422), handshakes
+     - 460
+   * - total
+     -
+     - 15,700
+
+.. list-table:: Area (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - scan flip-flops
+     - 15,700
+     - 5,720
+   * - other logic, buffers and hold cells
+     - 33,000
+     - 2,970
+   * - clock gates (ICGx1, 0.262 um2)
+     - 600
+     - 160
+   * - tap cells
+     - 3,000
+     - 90
+   * - SRAMs (8.36 x 33.6 um)
+     - 4
+     - 1,120
+   * - total
+     -
+     - 10,060
+
+At 54% utilization the core needs 10,060 / 0.54 = 18,630 um2, which at 3:2
+is about 167 by 111 um. The placed cell count is then about 52,300, near the
+planned 50,000. The outline is fixed at RTL freeze from the placed area.
+
+Pins
+~~~~
+
+Pins on the north and south edges use M5 and pins on the east and west edges
+use M4, both at a 0.048 um track pitch. The table uses the estimated outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Tracks
+     - Share used
+     - Pitch if spread (um)
+   * - north
+     - 535
+     - 167
+     - 3,480
+     - 15%
+     - 0.31
+   * - south
+     - 424
+     - 167
+     - 3,480
+     - 12%
+     - 0.39
+   * - west
+     - 96
+     - 111
+     - 2,310
+     - 4%
+     - 1.16
+   * - east
+     - 36
+     - 111
+     - 2,310
+     - 2%
+     - 3.08
+
+The north edge is the densest. Spreading ``tile_tdata`` over the sixteen lane
+columns gives about 10 um per lane and 0.32 um (six or seven tracks) per bit,
+which leaves room for the M5 power straps between pins.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+Port budgets are referenced to the mean arrival of the clock tree at the port
+registers. Every output is driven straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Interface
+     - External delay
+     - Period
+     - Internal budget at SS
+   * - ``tile_*`` inputs
+     - 650 ps
+     - 1000 ps
+     - 350 ps, less 30 ps uncertainty, about 35 ps setup and about 25 ps for
+       the 5% derate, leaves about 250 ps for the input wire and the
+       ``tile_tready`` decision. All other ``tile_*`` inputs go straight into
+       port registers.
+   * - ``tile_tready``
+     - 650 ps
+     - 1000 ps
+     - 350 ps for clock-to-output (about 70 ps) and the wire to the pin
+   * - ``m_axi_*`` inputs and outputs
+     - 450 ps
+     - 1000 ps
+     - 550 ps, less uncertainty, setup and derate, leaves about 450 ps, so
+       inputs pass at most a few gates into skid registers
+   * - ``ahb_*``, ``irq_done``
+     - 2.0 ns
+     - 4.0 ns
+     - 2.0 ns, less 100 ps uncertainty, setup and derate, leaves about 1.8 ns
+       for address decode and write enables
+
+Inside the core a path has 1000 ps less 30 ps uncertainty, setup and derate,
+about 12 to 14 levels of simple logic after clock-to-output. The merge loop
+(SRAM output register, 32-bit compares, select, bypass, merged register) is the
+tightest internal path. The SRAM's Liberty view is typical only, so every SRAM
+path is derated by 10% (218 ps clock-to-output becomes 240 ps) and its
+figures are estimates.
+
+Rate
+~~~~
+
+A tile occupies the lanes for 64 / ``DECODE_LANES`` cycles, four at 16 lanes
+and eight at 8. A raw tile of 256 bytes in four beats then arrives at 64 bytes
+per cycle, the controller's 64 GB/s at 1.0 GHz. The specification's goal is
+``tile_cycles`` x ``DECODE_LANES`` at most 64.64, within 1% of 64.
+
+A full-surface job writes 4/3 entries per tile. Level-0 entries come in
+raster order, so neighbouring even and odd columns pair into one write, and
+higher levels are mostly written alone, about 0.83 writes per tile or one
+write every 4.8 cycles. With 16 writes outstanding, the full rate holds while
+the mean write round trip (AW to B) stays below about 16 x 4.8 = 77 cycles.
+Partial updates also wait for read-back at the rectangle's side columns, and
+their rate depends on the read latency.
+
+Scoreboard and SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+A 4096-pixel surface is 512 tiles wide. Level k then has 512 / 2^k columns,
+so the pending rows need 256 slots at level 1, 128 at level 2 and
+64 + 32 + 16 + 8 + 4 + 2 + 1 = 127 at levels 3 to 9. Two SRAMs of 128 words
+hold level 1, one holds level 2 and one holds levels 3 to 9 (word 127 is
+unused). The scoreboard holds 511 x 5 = 2,555 bits. A 4096 by 4096 job has
+ten levels and writes 349,525 entries, which fits the 20-bit entry count.
+
+Read-back return buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst of 16 beats can carry 32 needed entries (a row above or below the
+rectangle), more than a return buffer holds, so each read is shortened to the
+needed entries that its level's buffer can reserve when it is issued. The
+buffers hold 8 entries for level 0 and 4 for each of levels 1 to 8. The top
+and bottom rows of a level are read once per job and cost only their read
+latency. A side column needs one entry per child row, two for a rectangle with
+both sides inside the surface. At the full tile rate and a read latency of T
+cycles, a rectangle W tiles wide consumes two level-0 entries every 4W cycles,
+so 2T / (4W) entries must be in flight. Eight entries keep a rectangle at full
+rate while T is below 16W cycles. Narrower rectangles or longer latencies lower
+the rate but never stop the job.
+
+Power grid
+~~~~~~~~~~
+
+The specification's limit is 2% static drop per rail, 14 mV at 0.7 V. The
+locked estimate is 2 mW per SRAM, and the Liberty model adds the clock-pin
+energy. In the worst case, with both clock pins toggling every cycle (as in a
+test with every gate open), an SRAM draws 1.345 pJ x 2 edges x 2 pins x 1 GHz
++ 2 mW = 7.4 mW, or 10.5 mA at 0.7 V, within its 8.36 by 33.6 um footprint.
+This is 3.7 times the locked estimate, and the grid over the SRAMs is
+therefore sized for
+the SRAM power that sign-off reports and not for 2 mW alone.
+
+The macro's VDD and VSS pins are M4 stripes every 0.768 um across its whole
+width, so an M5 strap over the macro crosses about 44 of each. Two M5 straps
+per macro give 88 V4 vias per rail at 11.8 ohm, 0.13 ohm in parallel, which
+drops 1.4 mV at 10.5 mA. An M5 strap 0.12 um wide has about 3.9 ohm/um, and a
+5.4 um segment between M6 crossings, loaded evenly with half the macro's
+current per unit length, drops about 2 mV. The standard cells draw a fraction
+of that density over a far larger area. The M8 and M9 pitch is then set so that
+the whole drop, from the M9 pins to the M1 rails, stays within 14 mV at the
+power that sign-off reports.
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+Figures that only synthesis and layout can give. Every entry marked pending is
+filled from a run record with the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - synthesized cells (16 lanes)
+     - about 50,000
+     - pending
+     - pending
+   * - placed cells
+     - about 50,000
+     - pending
+     - pending
+   * - flip-flops
+     - estimate 15,700
+     - pending
+     - pending
+   * - gated flip-flops
+     - at least 90%
+     - pending
+     - pending
+   * - cell, tap and macro area (um2)
+     - estimate 10,060
+     - pending
+     - pending
+   * - utilization
+     - 54%
+     - pending
+     - pending
+   * - die outline (um)
+     - 3:2, estimate 167 x 111
+     - pending
+     - pending
+   * - worst setup slack, ``core_clk`` (SS)
+     - 0 ps
+     - pending
+     - pending
+   * - worst setup slack, ``fabric_clk`` (SS)
+     - 0 ps
+     - pending
+     - pending
+   * - slack of the ``tile_tready`` decision path
+     - 0 ps
+     - pending
+     - pending
+   * - worst hold slack (FF)
+     - 0 ps
+     - pending
+     - pending
+   * - port registers against mean tree arrival
+     - within 50 ps
+     - pending
+     - pending
+   * - ``core_clk`` skew and insertion delay
+     -
+     - pending
+     - pending
+   * - SLVT share of cells
+     - at most 25%
+     - pending
+     - pending
+   * - sustained ``tile_cycles`` x ``DECODE_LANES``
+     - at most 64.64
+     - pending
+     - pending
+   * - standard-cell power, full rate (TT)
+     -
+     - pending
+     - pending
+   * - idle power / full
+     - at most 15%
+     - pending
+     - pending
+   * - quarter-rate power / full
+     - at most 40%
+     - pending
+     - pending
+   * - SRAM power, each (Liberty)
+     -
+     - pending
+     - pending
+   * - static IR drop, VDD and VSS
+     - at most 2% (14 mV)
+     - pending
+     - pending
+   * - scan chain lengths
+     - balanced per domain
+     - pending
+     - pending
