@@ -703,9 +703,13 @@ Read-back
 For each level j from 0 to L-2 the block reads the entries of level j at the
 positions of E_{j+1} outside W_j, and no others. A beat carries two entries,
 the one at address bit 3 = 0 in ``rdata[63:0]``. Every burst carries at least
-one needed entry in each beat, never crosses a 4 KB boundary, and each needed
-entry is read once. Reads of one level are issued in raster order of that
-level. The order between levels is free.
+one needed entry in each beat and never crosses a 4 KB boundary. Reads of one
+level are issued in raster order of that level, so their addresses never
+decrease. The order between levels is free. A beat can be read by two bursts
+of one level, when its two entries are needed by two different bursts (for
+example the last entry of one row and the first of the next row of a level
+with an odd number of columns, or a run that the return buffer's free space
+splits in the middle of a beat); each burst then uses its own half.
 
 An entry of a beat that is not needed is discarded. This half can be an entry
 that the same job writes, and the order of the read against that write is

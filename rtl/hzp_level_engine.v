@@ -19,8 +19,7 @@ module hzp_level_engine (
   output reg  [31:0]  entry_max,
   input  wire [8:0]   rb_valid,
   output wire [8:0]   rb_ready,
-  input  wire [575:0] rb_data,
-  output reg          sequence_fault
+  input  wire [575:0] rb_data
 );
 
   // child streams, index = parent level (1..9)
@@ -67,8 +66,6 @@ module hzp_level_engine (
   wire [639:0]  output_data;
   wire [89:0]   output_row;
   wire [89:0]   output_column;
-
-  wire [2:0]    pipe_fault;
 
   genvar k;
 
@@ -291,8 +288,7 @@ module hzp_level_engine (
     .update_child   (l1_update_child),
     .update_outside (l1_update_outside),
     .update_parity  (l1_update_parity),
-    .update_release (l1_update_release),
-    .update_fault   (pipe_fault[0])
+    .update_release (l1_update_release)
   );
 
   // level 2 pipeline
@@ -377,8 +373,7 @@ module hzp_level_engine (
     .update_child   (l2_update_child),
     .update_outside (l2_update_outside),
     .update_parity  (l2_update_parity),
-    .update_release (l2_update_release),
-    .update_fault   (pipe_fault[1])
+    .update_release (l2_update_release)
   );
 
   // shared pipeline of levels 3 to 9
@@ -472,8 +467,7 @@ module hzp_level_engine (
     .update_child   (l3_update_child),
     .update_outside (l3_update_outside),
     .update_parity  (l3_update_parity),
-    .update_release (l3_update_release),
-    .update_fault   (pipe_fault[2])
+    .update_release (l3_update_release)
   );
 
   // release queues
@@ -643,14 +637,5 @@ module hzp_level_engine (
   // outputs of the shared queue and pipeline modules that this instance does not need
   wire unused_outputs = &{1'b0, queue_room[0], queue_freed[9:1], queue_follower_valid[9], queue_follower_data[639:576],
                           l1_release_level, l2_release_level};
-
-  // a child that finds its slot on another parent row
-  always @(posedge clock) begin
-    if (reset) begin
-      sequence_fault <= 1'b0;
-    end else begin
-      sequence_fault <= |pipe_fault;
-    end
-  end
 
 endmodule

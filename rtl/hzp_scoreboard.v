@@ -14,8 +14,7 @@ module hzp_scoreboard #(
   input  wire [3:0]            update_child,
   input  wire [3:0]            update_outside,
   input  wire                  update_parity,
-  output wire                  update_release,
-  output wire                  update_fault
+  output wire                  update_release
 );
 
   localparam BANKS = (SLOTS + 15) / 16;
@@ -70,7 +69,6 @@ module hzp_scoreboard #(
   assign write_parity = current_parity ^ (match & full);
 
   assign update_release = update_valid & match & full;
-  assign update_fault = update_valid & ~match;
 
   // slot state in banks of sixteen
   genvar b;

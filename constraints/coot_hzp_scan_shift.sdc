@@ -1,0 +1,86 @@
+# times in ps, loads in fF
+
+# clocks
+set core_period 10000
+set fabric_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 100 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# test pins
+# Shift mode holds every scan flop on its scan input, opens every clock gate
+# and gives the tester the reset pin directly, so neither test pin toggles here.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the SRAM has a typical view only, so its own delays carry a wider margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_launch [at_mean_arrival core_clk]
+set fabric_launch [at_mean_arrival fabric_clk]
+
+# every port has 3 ns at the 100 MHz shift rate
+set shift_budget 3000
+
+# tile stream, axi master, core reset and test pins on the core clock
+set core_inputs [get_ports {tile_tvalid tile_tdata[*] tile_tuser[*] tile_tlast core_rst_n scan_en scan_mode}]
+set core_outputs [get_ports tile_tready]
+lappend core_inputs {*}[get_ports -filter "direction == input" m_axi_*]
+lappend core_outputs {*}[get_ports -filter "direction == output" m_axi_*]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_launch -max $shift_budget $core_inputs
+set_input_delay {*}$core_launch -min 0 $core_inputs
+set_output_delay {*}$core_launch -max $shift_budget $core_outputs
+set_output_delay {*}$core_launch -min 0 $core_outputs
+
+# ahb slave, its bus reset, the done interrupt and chain 15 on the fabric clock
+set fabric_inputs [get_ports -filter "direction == input" {ahb_*}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq_done scan_out[15]}]
+lappend fabric_inputs [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_launch -max $shift_budget $fabric_inputs
+set_input_delay {*}$fabric_launch -min 0 $fabric_inputs
+set_output_delay {*}$fabric_launch -max $shift_budget $fabric_outputs
+set_output_delay {*}$fabric_launch -min 0 $fabric_outputs
+
+# clock-domain crossings
+set synchronizer_inputs [get_cells -hierarchical *stage1_reg]
+set core_copy_registers [get_cells -hierarchical {*u_cfg_cdc.cfg_* *u_cfg_cdc.shadow_base*}]
+set fabric_copy_registers [get_cells -hierarchical {*u_ahb_regs.status_error_* *u_ahb_regs.entries*}]
+
+# Fabric to core: request and reset flags enter synchronizers, and the
+# configuration is copied into shadow registers only after the synchronized
+# request rises, while the handshake holds the source. Bounded to one core
+# period so the copy settles within the first synchronizer cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] \
+  -to [concat $synchronizer_inputs $core_copy_registers]
+# no hold relation between the asynchronous clocks on those paths
+set_false_path -hold -from [get_clocks fabric_clk] -to [concat $synchronizer_inputs $core_copy_registers]
+
+# Core to fabric: acknowledge, done, busy and reset flags enter synchronizers,
+# and the done status and entry count are loaded into the status registers
+# only after the synchronized done request rises, while the core holds them,
+# so the same one-period bound holds.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] \
+  -to [concat $synchronizer_inputs $fabric_copy_registers]
+# no hold relation between the asynchronous clocks on those paths
+set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizer_inputs $fabric_copy_registers]

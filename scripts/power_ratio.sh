@@ -1,0 +1,165 @@
+#!/usr/bin/env bash
+# usage: scripts/power_ratio.sh [netlist.v | database.odb]
+#        scripts/power_ratio.sh --reuse    (power from the activity of the last run)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${POWER_WORK:-$root/build/checks/power}
+results=$root/build/flow/results/asap7/coot_hzp/base
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export IDLE_LIMIT=${IDLE_LIMIT:-0.15}
+export QUARTER_LIMIT=${QUARTER_LIMIT:-0.40}
+export POWER_SDC=${POWER_SDC:-$root/constraints/coot_hzp_func.sdc}
+export POWER_VCD_DIR=${POWER_VCD_DIR:-$work}
+export POWER_JSON=${POWER_JSON:-$root/build/checks/power.json}
+runs="workload quarter idle"
+mkdir -p "$work"
+
+analyse() {
+  export POWER_DESIGN=$(cat "$work/design.txt")
+  export POWER_SOURCE_NAME=$(cat "$work/source.txt")
+  export POWER_SOURCE_SHA=$(sha256sum "$POWER_SOURCE_NAME" | cut -c1-64)
+  export POWER_BENCH_SHA=$(cat "$work/bench.sha256")
+  openroad -exit -no_splash -threads 4 "$root/scripts/power_ratio.tcl" > "$work/power.log" 2>&1 || status=$?
+  if grep -q '^design ' "$work/power.log"; then
+    sed -n '/^design /,$p' "$work/power.log"
+  else
+    tail -20 "$work/power.log"
+  fi
+  exit "${status:-0}"
+}
+
+if [ "${1:-}" = "--reuse" ]; then
+  analyse
+fi
+
+# design: the final database, else the placed one, else the synthesized netlist
+source=${1:-}
+if [ -z "$source" ]; then
+  for candidate in "$results/6_final.odb" "$results/3_place.odb" "$results/1_2_yosys.v"; do
+    if [ -f "$candidate" ]; then
+      source=$candidate
+      break
+    fi
+  done
+fi
+if [ ! -f "$source" ]; then
+  echo "power_ratio: no netlist or database (looked in $results)" >&2
+  exit 2
+fi
+echo "power_ratio: $source"
+echo "$source" > "$work/source.txt"
+sha256sum "$root/tb/coot_hzp_tb.sv" | cut -c1-64 > "$work/bench.sha256"
+
+# libraries of the typical corner
+nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+libraries=()
+for vt in LVT RVT SLVT; do
+  for family in SIMPLE AO OA INVBUF SEQ; do
+    libraries+=($(ls "$nldm"/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib*))
+  done
+done
+read_libraries=""
+for library in "${libraries[@]}" "$nldm/fakeregfile_128x64.lib"; do
+  read_libraries+="read_liberty -lib $library; "
+done
+
+# power netlist, instances renamed to plain identifiers
+rm -f "$work/netlist.v" "$work/design.odb"
+if [[ $source == *.odb ]]; then
+  POWER_SOURCE=$source POWER_WORK=$work \
+    openroad -exit -no_splash "$root/scripts/power_netlist.tcl" > "$work/netlist.log"
+  echo "$work/design.odb" > "$work/design.txt"
+else
+  yosys -q -l "$work/netlist.log" -p "$read_libraries read_verilog $source; hierarchy -top coot_hzp;
+    rename -hide c:*; rename -enumerate -pattern cell% c:*; write_verilog -noattr -nohex -nodec $work/netlist.v"
+  echo "$work/netlist.v" > "$work/design.txt"
+fi
+
+# simulation models: cell functions from Liberty, clock gates written here
+# because Liberty gives them as a state table
+read_models=""
+for library in "${libraries[@]}"; do
+  read_models+="read_liberty -ignore_miss_func $library; "
+done
+yosys -q -p "$read_models write_verilog -noattr $work/cells.v"
+for cell in $(zcat -f "${libraries[@]}" | sed -n 's/^ *cell (\(ICG[A-Za-z0-9_]*\)).*/\1/p'); do
+  cat <<EOF
+module $cell (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+done > "$work/clock_gates.v"
+
+# only the design is traced, cells with their pins
+cat > "$work/trace.vlt" <<EOF
+\`verilator_config
+tracing_off -scope "power_top.*"
+tracing_on -scope "power_top.bench.dut.*"
+EOF
+
+# gate-level testbench
+# Verilator 5.046 stops with an internal error when it traces this testbench
+# (a forked task in its reset sequences), so the system's 5.032 is used. The
+# C++ is built without optimization because that takes minutes instead of half
+# an hour, and the windows last only a few microseconds.
+verilator=${VERILATOR:-/usr/bin/verilator}
+"$verilator" --binary --timing --trace -j 4 --build-jobs 4 --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+  --top-module power_top --Mdir "$work/obj" -o power_sim \
+  "$work/trace.vlt" "$root/tests/power_top.sv" "$root/tb/coot_hzp_tb.sv" \
+  "$work/netlist.v" "$work/cells.v" "$work/clock_gates.v" "$root/sim/fakeregfile_128x64.v" \
+  > "$work/verilator.log" 2>&1 || { tail -20 "$work/verilator.log"; exit 2; }
+
+# each run twice: first for its window and verdict, then to dump that window
+simulate() {
+  local run=$1
+  local first last
+  case $run in
+    workload) first=window_start_ns; last=window_end_ns ;;
+    quarter) first=quarter_start_ns; last=quarter_end_ns ;;
+    idle) first=idle_start_ns; last=idle_end_ns ;;
+  esac
+  rm -f "$work/$run.vcd"
+  (cd "$root" && "$work/obj/power_sim" "+test=$run") > "$work/$run.log" 2>&1 || true
+  if ! grep -q '^BENCH PASS' "$work/$run.log"; then
+    echo "power_ratio: test=$run fails on the netlist (see $work/$run.log)"
+    return 1
+  fi
+  local start end
+  start=$(sed -n "s/^FIGURE $first //p" "$work/$run.log")
+  end=$(sed -n "s/^FIGURE $last //p" "$work/$run.log")
+  if [ -z "$start" ] || [ -z "$end" ]; then
+    echo "power_ratio: test=$run prints no FIGURE $first or $last"
+    return 1
+  fi
+  (cd "$root" && "$work/obj/power_sim" "+test=$run" "+window_start_ns=$start" "+window_end_ns=$end" \
+    "+vcd=$work/$run.vcd") > "$work/$run.dump.log" 2>&1 || true
+  if ! grep -q '^WINDOW DUMPED' "$work/$run.dump.log"; then
+    echo "power_ratio: test=$run dumped no window (see $work/$run.dump.log)"
+    return 1
+  fi
+  echo "power_ratio: test=$run window $start to $end ns"
+}
+
+pids=()
+for run in $runs; do
+  simulate "$run" &
+  pids+=($!)
+done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=2
+done
+if [ $status -ne 0 ]; then
+  exit $status
+fi
+
+analyse
