@@ -33,7 +33,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - A cleared tile whose bound closes in its fourth group slot reaches the
        writer 11 cycles after its only beat (14 at 8 lanes), against 9.
      - A cleared tile's only group carries the end of the tile.
-     - ``test=latency``, every format and a cleared tile followed by a raw one
+     - ``test=formats``, latency of every format and a cleared tile followed by a raw one
    * - DR-3
      - serious
      - A read-back child for parent row 1 arrives before row 0 has opened its
@@ -49,7 +49,7 @@ none, and the test or run that covers it. Bench runs are named by their
        done is reported before the entry is written.
      - Done when the count of acknowledged entries equals the expected count.
        A lone entry is written with half the strobes.
-     - ``test=axi_backpressure``, ``irq_done`` checked against the last write
+     - ``test=axi``, ``irq_done`` checked against the last write
        response
    * - DR-5
      - serious
@@ -68,7 +68,7 @@ none, and the test or run that covers it. Bench runs are named by their
        synchronizer still holds the AHB logic, completes OKAY and is lost.
      - The fabric reset is ``ahb_hresetn`` itself, synchronous to
        ``fabric_clk`` and timed as an AHB input.
-     - ``test=first_access``, a transfer in the first cycle after each reset
+     - ``test=ahb_reset`` and ``test=both_reset``, a transfer in the first cycle after each reset
    * - DR-7
      - serious
      - Software writes start and at once the next job's base address. The
@@ -76,14 +76,14 @@ none, and the test or run that covers it. Bench runs are named by their
        torn or takes the new value.
      - Shadow registers load once, on the synchronized request's rising edge.
        Configuration writes wait while the request or acknowledge is high.
-     - ``test=ahb_after_start``, the job's addresses checked
+     - ``test=control``, the job's addresses checked
    * - DR-8
      - serious
      - A fabric reset during job A, then job B. Job A's done is reported as
        B's, or B's configuration overwrites A's shadow registers.
      - A start is raised only while the core is idle. After its reset the
        fabric ignores done reports until its own start is acknowledged.
-     - ``test=fabric_reset``, done, interrupt and both jobs' memory checked
+     - ``test=ahb_reset``, done, interrupt and both jobs' memory checked
    * - DR-9
      - serious
      - After a core reset mid-job, scoreboard masks and FIFO pointers behind
@@ -154,7 +154,7 @@ none, and the test or run that covers it. Bench runs are named by their
        whether they count was not stated.
      - Width and height are in pixels, and samples outside the surface take
        no part in a bound, in the model and the RTL alike.
-     - ``test=odd_surface``
+     - ``test=geometry``
    * - DR-18
      - serious
      - On a 64x128 surface with the rectangle at tile columns 0 to 3, a
@@ -165,7 +165,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - Each level takes its children as one stream in raster order of the
        expanded range, choosing releases or read-back by position, so no
        child of row R+1 is ever ahead of a child of row R.
-     - ``test=partial`` with slow read data and narrow rectangles
+     - ``test=axi``, the 64x128 case with 300-cycle reads and the same at level 5
    * - DR-19
      - serious
      - A core reset alone takes AW, W and AR valids low before they are
@@ -184,7 +184,7 @@ none, and the test or run that covers it. Bench runs are named by their
        addresses and writes to the wrong memory.
      - The configuration registers have no reset and keep their values
        through ``ahb_hresetn``. Only control and handshake state resets.
-     - ``test=fabric_reset`` in each cycle of the start handshake
+     - ``test=ahb_reset`` in each cycle of the start handshake
    * - DR-21
      - serious
      - After a core reset the depth cache, cancelled, never sends the rest of
@@ -194,7 +194,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - The cache must finish any tile it has offered. After a core reset the
        block takes and drops whole beats and stays busy until software writes
        ``CTRL.FLUSHED``.
-     - ``test=core_reset`` inside a tile and between tiles, ``test=drain``
+     - ``test=core_reset``, inside a tile and between tiles, with the drain and ``CTRL.FLUSHED``
    * - DR-22
      - serious
      - A start written while a long job runs is either held, so a following
@@ -204,7 +204,7 @@ none, and the test or run that covers it. Bench runs are named by their
      - A start while the core is busy or in reset is rejected with
        ``ERR_START``. Wait states occur only after a request is raised, and a
        core reset withdraws the request and ends them.
-     - ``test=busy_start``, ``test=core_reset`` during the start handshake
+     - ``test=control``, ``test=core_reset`` during the start handshake
    * - DR-23
      - serious
      - The row pitch of a level in memory was not defined. On a 24-pixel-wide
@@ -213,4 +213,4 @@ none, and the test or run that covers it. Bench runs are named by their
        block while its own tests pass.
      - Entry (k, r, c) is at base_k + 8 (r cols_k + c) with base_k 16-byte
        aligned, in the writer, the read-back unit and the model.
-     - ``test=odd_surface`` and ``test=partial`` against the reference model
+     - ``test=geometry`` and ``test=partial`` against the reference model

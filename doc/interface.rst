@@ -559,7 +559,11 @@ format, so the sustained rate is one tile per four cycles, and back-to-back
 raw tiles are taken at one beat per cycle. At 8 lanes it is one tile per eight
 cycles. A tile's level-0 bound enters the writer's input register at most nine
 cycles after the edge that takes the tile's last beat, when nothing else
-competes for it.
+competes for it. From the writer's input register to ``m_axi_awvalid`` and
+``m_axi_wvalid`` takes six more cycles when the writer is empty and the entry
+is written alone (for example the only entry of a one-tile job), so at the
+ports the limit reads as at most 15 cycles from the edge that takes the last
+beat to the entry's first write request.
 
 The source must follow AXI4-Stream: once ``tile_tvalid`` is high it stays high
 with stable ``tile_tdata``, ``tile_tuser`` and ``tile_tlast`` until the beat is

@@ -288,6 +288,8 @@ def runs():
     partial.append(Job("2x2 tiles at the centre", 4096, 4096, rect=(255, 256, 255, 256), values="random"))
     partial.append(Job("right edge of odd column counts", 2049, 64, rect=(200, 256, 0, 7),
                        formats=[model.CLEARED, model.DELTA8, model.CLEARED], values="random", filler=False))
+    partial.append(Job("one column, old bounds above the new ones", 4096, 4096, rect=(16, 16, 0, 511),
+                       formats=[model.CLEARED, model.DELTA8]))
     table["partial"] = partial
 
     table["axi"] = [

@@ -46,12 +46,7 @@ if {[string match *.odb $design]} {
   estimate_parasitics -placement
 }
 
-set macro_insts {}
-foreach inst [get_cells *] {
-  if {[get_property [get_lib_cells -of_objects $inst] name] eq "fakeregfile_128x64"} {
-    lappend macro_insts $inst
-  }
-}
+set macro_insts [get_cells -filter "ref_name == fakeregfile_128x64" *]
 puts "design $design ([llength [get_cells *]] instances, [llength $macro_insts] macros, loads $loads)"
 
 set results {}

@@ -5,11 +5,8 @@ module coot_hzp_tb;
   localparam int MAX_TILES = 8192;
   localparam int LEVELS = 10;
 
-  // Register stages from the writer's input register to the AW and W output
-  // registers. The specification bounds only the path to the writer input, so
-  // this depth is taken from the writer's design and must track it.
-  localparam int WRITER_STAGES = 5;
-  localparam int LATENCY_LIMIT = 9 + WRITER_STAGES;
+  // edges from a tile's last beat to its entry's first AW or W valid
+  localparam int LATENCY_LIMIT = 15;
 
   localparam logic [3:0] TAG_JOB = 4'd1;
   localparam logic [3:0] TAG_BASE = 4'd2;
@@ -268,6 +265,7 @@ module coot_hzp_tb;
   int          old_job [logic [36:0]];
   int          old_level [logic [36:0]];
   bit          old_seen [logic [36:0]];
+  int          beat_reads [logic [36:0]];
   int          last_write_index [MAX_JOBS*LEVELS];
   logic [36:0] last_read_key [MAX_JOBS*LEVELS];
 
@@ -464,21 +462,36 @@ module coot_hzp_tb;
     return {~key[31:0], key[31:0] ^ 32'h80000000};
   endfunction
 
-  function automatic void note_read(input logic [36:0] key);
+  // a beat may be read again by the next burst of its level only when both
+  // of its entries are needed, since each burst then takes its own half
+  function automatic void note_beat(input logic [36:0] key);
+    bit low;
+    bit high;
     int slot;
-    if (!old_job.exists(key)) begin
+    low = old_job.exists(key);
+    high = old_job.exists(key | 37'd1);
+    if (!low && !high) begin
+      fail($sformatf("read beat at %h carries no entry that a job needs", {key, 3'b000}));
       return;
     end
-    if (old_seen[key]) begin
-      fail($sformatf("old entry at %h read twice", {key, 3'b000}));
-      return;
+    slot = low ? old_job[key] * LEVELS + old_level[key] : old_job[key | 37'd1] * LEVELS + old_level[key | 37'd1];
+    if (beat_reads.exists(key)) begin
+      beat_reads[key]++;
+    end else begin
+      beat_reads[key] = 1;
     end
-    old_seen[key] = 1'b1;
-    slot = old_job[key] * LEVELS + old_level[key];
-    if (key <= last_read_key[slot]) begin
-      fail($sformatf("old entry at %h of level %0d read out of raster order", {key, 3'b000}, old_level[key]));
+    if (beat_reads[key] > 2) begin
+      fail($sformatf("read beat at %h read by %0d bursts", {key, 3'b000}, beat_reads[key]));
+    end else if (beat_reads[key] == 2 && !(low && high)) begin
+      fail($sformatf("read beat at %h read twice with only one needed entry", {key, 3'b000}));
+    end
+    if (key < last_read_key[slot]) begin
+      fail($sformatf("read beat at %h of level %0d follows %h, out of raster order", {key, 3'b000},
+                     slot % LEVELS, {last_read_key[slot], 3'b000}));
     end
     last_read_key[slot] = key;
+    if (low) old_seen[key] = 1'b1;
+    if (high) old_seen[key | 37'd1] = 1'b1;
   endfunction
 
   function automatic void perform_write(input address_t request, input write_t beat);
@@ -674,11 +687,7 @@ module coot_hzp_tb;
         if (r_queue.size() > 0 && r_queue[0].due <= cycle && $urandom_range(99) >= r_gap_pct) begin
           beat_address = r_queue[0].address + 40'(16 * r_beat);
           key = {beat_address[39:4], 1'b0};
-          if (!old_job.exists(key) && !old_job.exists(key | 37'd1)) begin
-            fail($sformatf("read beat at %h carries no entry that a job needs", beat_address));
-          end
-          note_read(key);
-          note_read(key | 37'd1);
+          note_beat(key);
           m_axi_rvalid <= 1'b1;
           m_axi_rdata <= {read_word(key | 37'd1), read_word(key)};
           m_axi_rresp <= (read_beats_done == r_error_at) ? 2'b10 : 2'b00;
@@ -1321,37 +1330,46 @@ module coot_hzp_tb;
     ahb_hresetn = 1'b1;
   endtask
 
-  // a system reset: the interconnect and the depth cache are reset with the block
+  // both resets
+  real fabric_reset_delay;
+
+  task automatic both_reset_core();
+    #(core_period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0));
+    core_rst_n = 1'b0;
+    #(core_period * 16);
+    core_rst_n = 1'b1;
+  endtask
+
+  // an access in the first cycle after the fabric reset ends
+  task automatic both_reset_fabric();
+    #(fabric_reset_delay);
+    @(negedge fabric_clk);
+    ahb_drive_idle();
+    ahb_hresetn = 1'b0;
+    repeat (2) @(negedge fabric_clk);
+    ahb_hresetn = 1'b1;
+    seq_write[0] = 1'b0;
+    seq_size[0] = 3'd2;
+    seq_address[0] = REG_ID;
+    ahb_run(1, 1'b1);
+    if (seq_error[0] || seq_read[0] !== 32'h485A0110) begin
+      fail($sformatf("ID reads %h in the first cycle after both resets", seq_read[0]));
+    end
+  endtask
+
+  // A system reset: the interconnect and the depth cache are reset with the
+  // block. The forked branches are tasks without arguments, because Verilator
+  // 5.046 stops in V3Localize under --trace when a branch reads a task variable.
   task automatic both_reset_pulse(input real skew);
+    fabric_reset_delay = core_period + skew;
     both_reset_active = 1'b1;
     slave_flush = 1'b1;
     source_kill = 1'b1;
     tready_allowed = 1'b0;
     irq_allowed = 1'b0;
     fork
-      begin
-        #(core_period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0));
-        core_rst_n = 1'b0;
-        #(core_period * 16);
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(core_period + skew);
-        @(negedge fabric_clk);
-        ahb_drive_idle();
-        ahb_hresetn = 1'b0;
-        repeat (2) @(negedge fabric_clk);
-        ahb_hresetn = 1'b1;
-
-        // an access in the first cycle after the fabric reset ends
-        seq_write[0] = 1'b0;
-        seq_size[0] = 3'd2;
-        seq_address[0] = REG_ID;
-        ahb_run(1, 1'b1);
-        if (seq_error[0] || seq_read[0] !== 32'h485A0110) begin
-          fail($sformatf("ID reads %h in the first cycle after both resets", seq_read[0]));
-        end
-      end
+      both_reset_core();
+      both_reset_fabric();
     join
     while (core_rst_n !== 1'b1 || ahb_hresetn !== 1'b1) @(negedge core_clk);
     slave_flush = 1'b0;
@@ -1477,8 +1495,8 @@ module coot_hzp_tb;
     $display("FIGURE latency_cleared_before_raw %0d", latency[4]);
     $display("FIGURE latency_raw_after_cleared %0d", latency[5]);
 
-    // every format reaches the writer within nine cycles, and at most one
-    // cycle later than the fastest format, since the pipeline is the same
+    // every format reaches AW or W within the limit, and at most one cycle
+    // later than the fastest format, since the pipeline is the same
     fastest = latency[0];
     for (int i = 1; i < 6; i++) begin
       if (latency[i] < fastest) fastest = latency[i];
