@@ -26,9 +26,10 @@ STAMPS = $(FLOW_WORK)/stamps
 YOSYS_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
 CONSTRAINT_INPUTS = $(RESULTS)/1_2_yosys.v flow/check_constraints.tcl \
   constraints/coot_hzp_func.sdc constraints/coot_hzp_scan_shift.sdc
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl flow/pins.tcl \
-  flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk \
+  flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+  flow/scan_stitch.tcl flow/place_repair.tcl
 
 # A stage reruns when the content of its inputs changes, never on dates alone:
 # each stamp is rewritten only when the digest of those inputs differs.
@@ -37,6 +38,9 @@ define stamp
 	@{ sha256sum $(1); echo '$(ORFS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# a stage whose guard fails leaves no result behind to be taken for a good one
+.DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place place-report check-floorplan check-floorplan-fault early flow-clean FORCE
 
@@ -104,3 +108,5 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)
 
 FORCE:
+
+include checks.mk

@@ -86,18 +86,19 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # clock-domain crossings
-set synchronizer_inputs [get_cells -hierarchical *stage1_reg]
-set core_copy_registers [get_cells -hierarchical {*u_cfg_cdc.cfg_* *u_cfg_cdc.shadow_base*}]
-set fabric_copy_registers [get_cells -hierarchical {*u_ahb_regs.status_error_* *u_ahb_regs.entries*}]
+# data pins only, so that scan paths into the same registers keep their checks
+set synchronizer_inputs [get_pins -hierarchical *stage1_reg/D]
+set core_copy_inputs [get_pins -hierarchical *u_cfg_cdc.cfg_*/D]
+set fabric_copy_inputs [get_pins -hierarchical {*u_ahb_regs.status_error_*/D *u_ahb_regs.entries*/D}]
 
 # Fabric to core: request and reset flags enter synchronizers, and the
 # configuration is copied into shadow registers only after the synchronized
 # request rises, while the handshake holds the source. Bounded to one core
 # period so the copy settles within the first synchronizer cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] \
-  -to [concat $synchronizer_inputs $core_copy_registers]
+  -to [concat $synchronizer_inputs $core_copy_inputs]
 # no hold relation between the asynchronous clocks on those paths
-set_false_path -hold -from [get_clocks fabric_clk] -to [concat $synchronizer_inputs $core_copy_registers]
+set_false_path -hold -from [get_clocks fabric_clk] -to [concat $synchronizer_inputs $core_copy_inputs]
 
 # The core's synchronizer of ahb_hresetn is fed straight from the pin, which
 # already spends its 2 ns bus budget, so that path gets the budget plus one
@@ -110,6 +111,6 @@ set_max_delay [expr {2000 + $core_period}] -ignore_clock_latency -from [get_port
 # only after the synchronized done request rises, while the core holds them,
 # so the same one-period bound holds.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] \
-  -to [concat $synchronizer_inputs $fabric_copy_registers]
+  -to [concat $synchronizer_inputs $fabric_copy_inputs]
 # no hold relation between the asynchronous clocks on those paths
-set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizer_inputs $fabric_copy_registers]
+set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizer_inputs $fabric_copy_inputs]

@@ -63,24 +63,25 @@ set_output_delay {*}$fabric_launch -max $shift_budget $fabric_outputs
 set_output_delay {*}$fabric_launch -min 0 $fabric_outputs
 
 # clock-domain crossings
-set synchronizer_inputs [get_cells -hierarchical *stage1_reg]
-set core_copy_registers [get_cells -hierarchical {*u_cfg_cdc.cfg_* *u_cfg_cdc.shadow_base*}]
-set fabric_copy_registers [get_cells -hierarchical {*u_ahb_regs.status_error_* *u_ahb_regs.entries*}]
+# data pins only, so that scan paths into the same registers keep their checks
+set synchronizer_inputs [get_pins -hierarchical *stage1_reg/D]
+set core_copy_inputs [get_pins -hierarchical *u_cfg_cdc.cfg_*/D]
+set fabric_copy_inputs [get_pins -hierarchical {*u_ahb_regs.status_error_*/D *u_ahb_regs.entries*/D}]
 
 # Fabric to core: request and reset flags enter synchronizers, and the
 # configuration is copied into shadow registers only after the synchronized
 # request rises, while the handshake holds the source. Bounded to one core
 # period so the copy settles within the first synchronizer cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] \
-  -to [concat $synchronizer_inputs $core_copy_registers]
+  -to [concat $synchronizer_inputs $core_copy_inputs]
 # no hold relation between the asynchronous clocks on those paths
-set_false_path -hold -from [get_clocks fabric_clk] -to [concat $synchronizer_inputs $core_copy_registers]
+set_false_path -hold -from [get_clocks fabric_clk] -to [concat $synchronizer_inputs $core_copy_inputs]
 
 # Core to fabric: acknowledge, done, busy and reset flags enter synchronizers,
 # and the done status and entry count are loaded into the status registers
 # only after the synchronized done request rises, while the core holds them,
 # so the same one-period bound holds.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] \
-  -to [concat $synchronizer_inputs $fabric_copy_registers]
+  -to [concat $synchronizer_inputs $fabric_copy_inputs]
 # no hold relation between the asynchronous clocks on those paths
-set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizer_inputs $fabric_copy_registers]
+set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizer_inputs $fabric_copy_inputs]

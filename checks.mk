@@ -1,0 +1,62 @@
+CHECKS = build/checks
+CHECK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+
+.PHONY: reset-xcheck reset-xcheck-fault vt-mix vt-mix-fault power power-fault
+
+# four-state reset simulation
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# the same run on a copy whose tile_tready flop has lost its reset must fail
+reset-xcheck-fault:
+	rm -rf $(CHECKS)/fault_rtl && mkdir -p $(CHECKS)/fault_rtl
+	cp rtl/*.v $(CHECKS)/fault_rtl/
+	sed -i "/tile_tready_q <= 1'b0;/d" $(CHECKS)/fault_rtl/hzp_tile_rx.v
+	! cmp -s rtl/hzp_tile_rx.v $(CHECKS)/fault_rtl/hzp_tile_rx.v
+	if scripts/reset_xcheck.sh $(CHECKS)/fault_rtl $(CHECKS)/reset_fault; then \
+	  echo "reset_xcheck passed an unreset tile_tready flop"; exit 1; \
+	else \
+	  echo "reset_xcheck failed on the unreset tile_tready flop, as it must"; \
+	fi
+
+# threshold mix and gated-flop share
+vt-mix: $(CHECK_ODB)
+	VT_MIX_ODB=$(abspath $<) openroad -exit -no_splash scripts/vt_mix.tcl
+
+# half the LVT cells moved to SLVT must fail the mix
+vt-mix-fault: $(CHECK_ODB)
+	SWAP_ODB=$(abspath $<) SWAP_OUT=$(abspath $(CHECKS))/vt_fault/slvt.odb \
+	  openroad -exit -no_splash scripts/swap_to_slvt.tcl
+	if VT_MIX_ODB=$(abspath $(CHECKS))/vt_fault/slvt.odb GATED_LIMIT_PCT=0 \
+	  openroad -exit -no_splash scripts/vt_mix.tcl; then \
+	  echo "vt_mix passed half the cells on SLVT"; exit 1; \
+	else \
+	  echo "vt_mix failed on half the cells on SLVT, as it must"; \
+	fi
+
+# standard-cell power at idle, quarter and full rate
+power: $(CHECK_ODB)
+	scripts/power_ratio.sh $(abspath $<)
+
+# a limit the figures must miss, and empty activity files, must both fail
+power-fault:
+	mkdir -p $(CHECKS)/power_fault/empty
+	if QUARTER_LIMIT=0.01 POWER_JSON=$(CHECKS)/power_fault/limit.json \
+	  scripts/power_ratio.sh --reuse > $(CHECKS)/power_fault/limit.log; then \
+	  echo "power_ratio passed a 1% quarter-rate limit"; exit 1; \
+	fi
+	grep '^FAIL quarter' $(CHECKS)/power_fault/limit.log
+	: > $(CHECKS)/power_fault/empty/workload.vcd
+	: > $(CHECKS)/power_fault/empty/quarter.vcd
+	: > $(CHECKS)/power_fault/empty/idle.vcd
+	if POWER_VCD_DIR=$(CHECKS)/power_fault/empty POWER_JSON=$(CHECKS)/power_fault/empty.json \
+	  scripts/power_ratio.sh --reuse > $(CHECKS)/power_fault/empty.log; then \
+	  echo "power_ratio passed empty activity files"; exit 1; \
+	fi
+	grep '^FAIL activity' $(CHECKS)/power_fault/empty.log
+	echo "power_ratio failed on a missed limit and on empty activity, as it must"
+
+# continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	scripts/ci.sh
