@@ -60,3 +60,15 @@ power-fault:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# only 8 and 16 decode lanes elaborate; 9 must fail with the named error
+.PHONY: lanes-check
+lanes-check:
+	mkdir -p $(CHECKS)
+	verilator --lint-only -Wno-fatal -GDECODE_LANES=8 --top-module coot_hzp rtl/*.v sim/*.v
+	if verilator --lint-only -Wno-fatal -GDECODE_LANES=9 --top-module coot_hzp rtl/*.v sim/*.v \
+	  > $(CHECKS)/lanes9.log 2>&1; then \
+	  echo "DECODE_LANES=9 elaborated"; exit 1; \
+	fi
+	grep -q hzp_error_decode_lanes_must_be_8_or_16 $(CHECKS)/lanes9.log
+	echo "DECODE_LANES=9 failed to elaborate, as it must"

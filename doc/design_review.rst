@@ -6,7 +6,8 @@ requirements and the plan. Rows DR-1 to DR-17 are their findings. Rows DR-18 to
 DR-23 are cases from a second review of the plan. Each row gives the failing
 case, its severity, the fix taken into the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
-``test=`` argument.
+``test=`` argument. Runs S5, P5, B2 and W1 are those of the specification,
+section Measured results.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +24,19 @@ none, and the test or run that covers it. Bench runs are named by their
        format of a tile is known only from ``tile_tuser`` 650 ps into the
        cycle. Scheduling from registered state loses a cycle per tile (80
        cycles per tile and lane product against 64.64).
-     - The ``tile_tready`` flop's input uses ``tile_tvalid``, ``tile_tlast``
-       and ``tile_tuser[19:18]`` at the pins, about 250 ps, with the flop
-       beside them. No beat is taken early.
-     - ``test=workload`` (``tile_rate``), placed and signed-off timing of the
-       ``tile_tready`` path
+     - The ``tile_tready`` flop's input uses ``tile_tvalid`` and
+       ``tile_tuser[19]`` at the pins, about 250 ps, with the flop beside
+       them. No beat is taken early.
+     - ``test=workload`` (``tile_rate`` 64.0 in B2), placement run P5
+       (``tile_tready`` path +67.0 ps). Sign-off timing with parasitics is
+       not done yet.
    * - DR-2
      - serious
      - A cleared tile whose bound closes in its fourth group slot reaches the
        writer 11 cycles after its only beat (14 at 8 lanes), against 9.
      - A cleared tile's only group carries the end of the tile.
-     - ``test=formats``, latency of every format and a cleared tile followed by a raw one
+     - ``test=formats``, latency of every format and a cleared tile
+       followed by a raw one (14 cycles to the first write request in B2)
    * - DR-3
      - serious
      - A read-back child for parent row 1 arrives before row 0 has opened its
@@ -91,54 +94,58 @@ none, and the test or run that covers it. Bench runs are named by their
        job finds slots occupied.
      - ``hzp_clock_gate`` ORs the domain reset into the enable of every gate
        whose registers have a reset.
-     - ``test=core_reset`` with a new job over the same slots, four-state
-       reset simulation
+     - ``test=core_reset`` with a new job over the same slots,
+       ``scripts/reset_xcheck.sh``
    * - DR-10
      - serious
      - The SRAM model charges 1.345 pJ on every edge of each clock pin,
        enabled or not, 5.4 mW per SRAM at 1 GHz. With the locked 2 mW, the
        grid near the SRAMs carries 3.7 times the planned current.
      - Each SRAM clock pin has its own clock gate on the registered request.
-       The grid is sized for the SRAM power that sign-off reports.
-     - sign-off power and IR drop on the final layout, ``test=idle`` power
+       The grid over the SRAMs is sized for the worst case of 7.4 mW per
+       SRAM.
+     - ``scripts/power_ratio.sh`` (run W1) with ``test=workload``,
+       ``test=quarter`` and ``test=idle``. Sign-off power and IR drop are
+       not done yet, because the design is not routed.
    * - DR-11
      - serious
      - The limit of 100,000 cells lets synthesis reach 150,000 against an
        estimate of 50,000.
-     - None. The count is an estimate and synthesis settings move it by half,
-       so the limit stays a ceiling. The planned size is held by
-       ``DECODE_LANES`` at first synthesis and by the placed count reported
-       against 50,000.
-     - first synthesis and placement cell counts in the run records
+     - None. The limit stays a ceiling. The placed count is reported against
+       the planned size, which the first full placement corrected from
+       50,000 to about 86,000 with 16 lanes (specification, section Area).
+     - synthesis run S5 (89,114 cells), placement run P5 (85,512 cells)
    * - DR-12
      - minor
      - ``DECODE_LANES`` of 9 to 15 gives ceil(64 / lanes) cycles per tile and
        misses the rate goal (65 to 75).
      - Only 8 and 16 are accepted. Elaboration fails on any other value.
-     - elaboration with another value fails
+     - ``make lanes-check`` in CI elaborates 8 lanes and sees 9 fail with
+       the named error; ``test=workload`` reads 16 lanes from ``ID`` (B2)
    * - DR-13
      - minor
      - The last group of a 16-bit tile needs the base from beat 0 and deltas
        from beats 1 and 2. A two-beat window that includes the port register
        has lost the base.
-     - A base register for the whole tile and two beats of window behind the
-       port registers.
+     - A base register for the whole tile and one beat of window behind the
+       port registers. One beat suffices because a beat is taken no earlier
+       than one cycle before the first group that needs it.
      - ``test=formats``, distinct bytes in every position
    * - DR-14
      - minor
      - Two level-1 banks were said to let a read-back beat land at once, but
        both entries of a beat belong to one parent and one bank.
-     - The banks are for capacity (256 slots). Two entries of one parent in a
-       beat are merged first and count as two children.
+     - The banks are for capacity (256 slots). The two entries of a beat
+       enter the child stream one per cycle, each as a child of its own.
      - ``test=partial``, top-edge read-back with even and odd first columns
    * - DR-15
      - serious
      - The shared level-3 to level-9 pipeline feeds its releases back into
        its own queue. Read-back data and level-2 releases fill the queue and
        the pipeline stops for good.
-     - A request enters only with room reserved for its release, and entries
-       at least as many as the pipeline's depth are kept for its own
-       releases.
+     - The last child of a parent issues only with a place reserved in its
+       level's release queue, so a release never waits inside the
+       pipeline.
      - ``test=partial``, a 4096-wide rectangle whose edges straddle every
        level
    * - DR-16
@@ -147,7 +154,7 @@ none, and the test or run that covers it. Bench runs are named by their
        so a read and a write can meet on one address.
      - That half is discarded, and the interface specification states that
        its order against the write is free.
-     - interface specification, ``test=partial``
+     - ``test=partial`` and every other run with read-back
    * - DR-17
      - decision
      - On a 100x60 surface the edge tiles hold pixels outside the surface, and

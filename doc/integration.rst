@@ -12,9 +12,10 @@ provide.
 Macro
 -----
 
-The outline is 3:2, width to height. Its final size is given in the
-specification, section Measured results, and the LEF of the hand-off is
-binding. The estimate is about 167 by 111 um. Signals use M1 to M7, and no
+The die is 199.260 by 132.840 um (3:2, width to height), as placed. The
+specification gives its derivation in section Area and the state of the
+layout in section Measured results, and the LEF of the hand-off is binding.
+Signals use M1 to M7, and no
 signal of the partition may cross the macro on those layers. M8 and M9 carry
 power, and the macro's supply pins are its M9 straps (VDD and VSS), which the
 partition grid must connect along their length. The macro is placed in R0, so
@@ -30,28 +31,30 @@ its pins face as listed below.
      - Ports
    * - north
      - 535
-     - M5
-     - ``tile_*``, facing the depth cache
+     - M3
+     - ``tile_*``, facing the depth cache, ``tile_tdata`` in bit order from
+       west to east with the control pins in the middle
    * - south
      - 424
-     - M5
+     - M3
      - ``m_axi_*``, write channels in the west half and read channels in the
        east half, facing the interconnect
    * - west
      - 96
      - M4
-     - ``ahb_*``, ``irq_done``, ``fabric_clk``, ``ahb_hresetn``
+     - ``ahb_*``, ``irq_done``, with ``fabric_clk`` and ``ahb_hresetn`` in the
+       middle
    * - east
      - 36
      - M4
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, with
+       ``core_clk`` and ``core_rst_n`` in the middle
 
 Port budgets are 650 ps on ``tile_*``, 450 ps on ``m_axi_*`` (both on
 ``core_clk``) and 2.0 ns on ``ahb_*`` and ``irq_done`` (on ``fabric_clk``),
 for input and output delay. The partition must meet its own side of each
 budget with a driver no weaker than ``BUFx4_ASAP7_75t_L`` and at most 5 fF of
-load per output. Every output of the macro comes from a flop.
+load per output. Every output of the macro comes from a flop or is constant.
 
 Clocks
 ------
@@ -177,7 +180,8 @@ order without padding. Entry (k, r, c) is at base_k + 8 (r cols_k + c).
 * The region of level k must hold 8 cols_k rows_k bytes rounded up to a
   multiple of 16, because read-back reads whole 16-byte words.
 * The regions of the levels must not overlap.
-* A region may cross 4 KB boundaries. The block splits its bursts there.
+* A region may cross 4 KB boundaries. Every read burst stays inside one
+  64-byte block and every write is a single beat, so no burst crosses one.
 
 A 4096 by 4096 surface needs ten levels and 349,525 entries, 2,796,200 bytes
 of entries.
@@ -195,9 +199,9 @@ The interconnect and the memory behind it must:
 * return a read issued after a write's response with that write's data, as
   AXI requires for normal non-cacheable bufferable memory
   (``AWCACHE`` = ``ARCACHE`` = 0011),
-* accept up to 16 outstanding writes and the reads that the block issues,
-  without relying on ``m_axi_bready`` or ``m_axi_rready`` to go low while the
-  block is out of reset,
+* accept up to 16 outstanding writes and up to 16 outstanding read bursts of
+  at most four beats each, without relying on ``m_axi_bready`` or
+  ``m_axi_rready`` to go low while the block is out of reset,
 * keep accepting transfers and returning responses through a core reset of
   the block, since offers made before it stay valid.
 

@@ -14,8 +14,8 @@ Ports
 
 Budgets are input and output delays relative to the named clock's mean arrival
 at the port registers, in functional mode. In scan shift every port has 3.0 ns
-at 10 ns. Every output is driven straight from a flop. Every port is specified
-for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+at 10 ns. Every output that is not constant is driven straight from a flop.
+Every port is specified for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
      - core
      - south
      - 450 ps
-     - BID
+     - BID, not used
    * - ``m_axi_bresp``
      - in
      - 2
@@ -286,7 +286,7 @@ for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
      - core
      - south
      - 450 ps
-     - RID
+     - RID, not used
    * - ``m_axi_rdata``
      - in
      - 128
@@ -307,7 +307,7 @@ for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
      - core
      - south
      - 450 ps
-     - RLAST
+     - RLAST, not used
    * - ``m_axi_rvalid``
      - in
      - 1
@@ -443,7 +443,10 @@ for a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
      - scan chain outputs
 
 The scan ports are timed at 40% of the period in functional mode. The block
-has no LOCK, QOS, REGION or USER signals on the AXI4 master.
+has no LOCK, QOS, REGION or USER signals on the AXI4 master. It reads neither
+``m_axi_bid`` nor ``m_axi_rid``, because each direction uses one ID, nor
+``m_axi_rlast``, because it counts the beats of every burst from its own
+``m_axi_arlen``.
 
 Tile stream
 -----------
@@ -469,8 +472,9 @@ beats. ``tile_tuser`` is read only on a tile's first beat.
    * - 8:0
      - tile column
 
-The payload is little-endian and packed without gaps. Payload byte n is byte
-(n mod 64) of beat (n div 64), which is ``tile_tdata[8*(n mod 64)+7 : 8*(n mod 64)]``.
+The payload is little-endian and packed without gaps. Payload byte n is
+byte (n mod 64) of beat (n div 64), which is
+``tile_tdata[8*(n mod 64)+7 : 8*(n mod 64)]``.
 
 .. list-table:: Tile formats
    :header-rows: 1
@@ -657,13 +661,17 @@ Writes
    * - ``m_axi_wlast``
      - 1
 
-Two entries of one level at A and A + 8, with A 16-byte aligned, are written
-as one pair when they are consecutive in the writer's input. Every other entry
-is written alone with half the strobes. Byte lanes whose strobe is low carry
-no defined data. The writer can offer AW before, with or after its W beat, and
-never waits for ``m_axi_awready`` to offer W or for ``m_axi_wready`` to offer
-AW. Up to 16 writes (AW accepted, response not yet received) are outstanding.
-``m_axi_bready`` is high whenever the core is out of reset.
+Pairing is decided greedily in the order in which entries reach the writer. Two
+entries of one level at A and A + 8, with A 16-byte aligned, are written as one
+pair when they are consecutive in that order. An entry at A that is not the
+last of its level (row R1_k, column C1_k) waits for the next entry of any
+level, so the strobes depend on the entry order alone and never on timing.
+Every other entry is written alone with half the strobes. Byte lanes whose
+strobe is low carry no defined data. The writer can offer AW before, with or
+after its W beat, and never waits for ``m_axi_awready`` to offer W or for
+``m_axi_wready`` to offer AW. Up to 16 writes (AW accepted, response not yet
+received) are outstanding. ``m_axi_bready`` is high whenever the core is out of
+reset.
 
 Entries of each level are written in raster order of that level, and level-0
 entries in raster order of the rectangle. The order between levels is free.
@@ -694,7 +702,7 @@ Read-back
    * - ``m_axi_araddr``
      - 16-byte aligned
    * - ``m_axi_arlen``
-     - 0 to 15
+     - 0 to 3
    * - ``m_axi_arsize``
      - 4 (16 bytes)
    * - ``m_axi_arburst``
@@ -706,8 +714,9 @@ Read-back
 
 For each level j from 0 to L-2 the block reads the entries of level j at the
 positions of E_{j+1} outside W_j, and no others. A beat carries two entries,
-the one at address bit 3 = 0 in ``rdata[63:0]``. Every burst carries at least
-one needed entry in each beat and never crosses a 4 KB boundary. Reads of one
+the one at address bit 3 = 0 in ``rdata[63:0]``. Every burst stays inside one
+64-byte block, so it has at most four beats and never crosses a 4 KB
+boundary, and it carries at least one needed entry in each beat. Reads of one
 level are issued in raster order of that level, so their addresses never
 decrease. The order between levels is free. A beat can be read by two bursts
 of one level, when its two entries are needed by two different bursts (for
@@ -716,15 +725,16 @@ with an odd number of columns, or a run that the return buffer's free space
 splits in the middle of a beat); each burst then uses its own half.
 
 An entry of a beat that is not needed is discarded. This half can be an entry
-that the same job writes, and the order of the read against that write is
-free, because the write's strobes never cover the needed half and the
-discarded half is never used. No write of the job touches a needed entry, which lies outside W_j.
+that the same job writes, and the order of the read against that write is free,
+because the write's strobes never cover the needed half and the discarded half
+is never used. No write of the job touches a needed entry, which lies outside
+W_j.
 
 ``m_axi_rready`` is high whenever the core is out of reset, because a read is
-issued only with space reserved for its needed entries. The number of reads
-outstanding is limited by that space and by nothing the memory does. A read
-response other than OKAY sets ``ERR_AXI`` for the job, and the data is used as
-returned.
+issued only with space reserved for its needed entries. At most 16 bursts are
+outstanding, and fewer when that space runs out, whatever the memory does. A
+read response other than OKAY sets ``ERR_AXI`` for the job, and the data is
+used as returned.
 
 AHB-Lite slave
 --------------
@@ -950,11 +960,12 @@ AXI behaviour through a core reset
 An AW, W or AR offer already made (valid high) stays stable through the reset
 until it is accepted. The block takes each write into its AW and W paths
 together. A write that has been offered on one channel before the reset is
-completed on the other afterwards: a missing AW is offered with the write's
-own address, and a missing W beat is offered with ``m_axi_wstrb`` = 0. A write
-offered on neither channel is dropped. Read data and write responses of transfers from before the reset are
-accepted once the reset ends and are dropped. None of them reaches a later
-job, because a start is accepted only once they are complete.
+completed on the other afterwards: a missing AW is offered with the write's own
+address, and a missing W beat is offered with ``m_axi_wstrb`` = 0. A write
+offered on neither channel is dropped. Read data and write responses of
+transfers from before the reset are accepted once the reset ends and are
+dropped. None of them reaches a later job, because a start is accepted only
+once they are complete.
 
 Drain
 -----
@@ -997,8 +1008,8 @@ Where requests meet
        as with any spacing.
    * - a child of the next parent row reaching a slot whose release is still
        in the pipeline
-     - The child stream stalls for those cycles. No visible effect except
-       timing.
+     - The release is forwarded to the child, which opens the slot for its
+       own row. No visible effect.
    * - read-back beat covering an entry that the job writes
      - That half is discarded. The order of the read against the write is
        free.

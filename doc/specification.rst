@@ -14,8 +14,8 @@ The block is one flat ASAP7 macro. Its core clock (``core_clk``) runs at
 1.0 GHz, which matches the controller's 64 GB/s at 64 bytes per cycle. The
 register interface runs on the fabric clock (``fabric_clk``, 250 MHz),
 asynchronous to the core clock. Four ``fakeregfile_128x64`` two-port SRAMs hold
-the partial bounds of pending parents. The planned size is about 50,000 placed
-cells with 16 decode lanes.
+the partial bounds of pending parents. The planned size is about 86,000 placed
+cells with 16 decode lanes (section Area).
 
 Everything seen at the ports and registers, including the tile formats, the
 job geometry and the memory layout, is specified in the interface
@@ -43,7 +43,7 @@ last entry has been acknowledged.
    * - Unit
      - Function
    * - ``hzp_tile_rx``
-     - Port registers, registered ``tile_tready``, base register, two-beat
+     - Port registers, registered ``tile_tready``, base register, one-beat
        window, beat schedule, expected tile position and order checks, edge
        sample masks, bound credits
    * - ``hzp_decode_lane``
@@ -53,12 +53,16 @@ last entry has been acknowledged.
      - Reduces the lanes to one min and one max per cycle and accumulates the
        groups of a tile into its level-0 bound
    * - ``hzp_level_engine``
-     - Bound buffer, child streams, merge pipelines and the four SRAMs
+     - Bound buffer, child sequencers (``hzp_child_sequencer``), read-back
+       hold buffers (``hzp_child_buffer``), merge pipelines
+       (``hzp_merge_pipe``), release queues (``hzp_release_queue``) and the
+       four SRAMs
    * - ``hzp_scoreboard``
-     - Child mask and row parity of every pending parent
+     - Child mask and row parity of every pending parent, in three instances
+       (256, 128 and 127 slots)
    * - ``hzp_readback``
-     - Read requests for children outside the rectangle and one return
-       buffer per child level
+     - Read contexts for children outside the rectangle, burst requests and
+       one return buffer (``hzp_return_fifo``) per child level
    * - ``hzp_writer``
      - Entry FIFO, address generation, pairing, write responses and the count
        of acknowledged entries
@@ -83,35 +87,45 @@ Decode
 ~~~~~~
 
 A tile occupies the lanes for 64 / ``DECODE_LANES`` cycles whatever its format
-(four cycles at 16 lanes). Each cycle of a tile is a group of
-``DECODE_LANES`` consecutive samples. Only 8 and 16 are accepted, because ``DECODE_LANES`` must divide 64, and
-elaboration fails on any other value.
+(four cycles at 16 lanes). Each cycle of a tile is a group of ``DECODE_LANES``
+consecutive samples. Only 8 and 16 are accepted, because ``DECODE_LANES`` must
+divide 64, and elaboration fails on any other value.
 
 The first beat's base (bytes 0 to 3) is kept in a base register for the whole
-tile. Behind the port registers a window holds the two previous beats, which
-covers the last group of a tile with 16-bit deltas (base from beat 0, deltas
-from beats 1 and 2). In the first cycle of a group each lane selects its delta
+tile. Behind the port registers a window holds the previous beat. One beat is
+enough because a beat is taken no earlier than one cycle before the first group
+that needs it and the base has its own register, so a group reads at most the
+beat in the port registers and the one before it. The last group of a 16-bit
+tile is the widest case: base from the base register, deltas 48 to 61 from
+beat 1 in the window and deltas 62 and 63 from beat 2 in the port registers.
+The window keeps only the bytes that a group reads (bytes 36 to 63 at 16
+lanes, 52 to 63 at 8 lanes) and loads only from a beat of a delta tile. In the
+first cycle of a group each lane selects its delta
 or raw sample from the port registers and window into its operand register,
 together with the sample's mask bit. In the second cycle it adds the base
 modulo 2^32, replaces 0x80000000 by 0x00000000 and registers the decoded
 sample. A masked sample (outside the surface) takes no part in the tree.
 
-A beat is taken no earlier than one cycle before the first group that needs
-it. Because the payload is packed without gaps, the beat that carries a tile's
-last samples always feeds the tile's last group. The latency counted from that
-beat therefore does not depend on the format. A cleared tile has one beat, and its
+A beat is taken no earlier than one cycle before the first group that needs it.
+Because the payload is packed without gaps, the beat that carries a tile's last
+samples always feeds the tile's last group. The latency counted from that beat
+therefore does not depend on the format. A cleared tile has one beat, and its
 only group carries the end of the tile, so its bound closes at once and its
 remaining group slots stay empty.
 
-For back-to-back raw and 16-bit tiles at 16 lanes the block must take a beat
-in every cycle, and whether the next cycle takes a beat depends on the format
-of the first beat arriving now. The input of the ``tile_tready`` flop is
-therefore computed from ``tile_tvalid``, ``tile_tlast`` and
-``tile_tuser[19:18]`` at the pins, and from registered state. No other logic
-uses those pins before a register. The flop and its few gates are placed next
-to those pins. ``tile_tready`` rises from idle only after a registered
-``tile_tvalid`` has been seen, so the port registers, whose clock gate is
-enabled by registered ``tile_tready``, stop at idle.
+For back-to-back raw and 16-bit tiles at 16 lanes the block must take a beat in
+every cycle, and whether the next cycle takes a beat depends on the format of
+the first beat arriving now. The input of the ``tile_tready`` flop is therefore
+computed from ``tile_tvalid`` and ``tile_tuser[19]`` at the pins, and from
+registered state. Bit 19 of the format code is set exactly for the two formats
+whose second beat is needed in the next cycle (16-bit deltas and raw).
+``tile_tlast`` is not needed, because the block takes the format's beat count
+whatever ``tile_tlast`` says. At 8 lanes no format needs its second beat at
+once, and only ``tile_tvalid`` remains. No other logic uses those pins before a
+register. The flop and its four gates are placed next to the pins.
+``tile_tready`` rises from idle only after a registered ``tile_tvalid`` has
+been seen, so the port registers, whose clock gate is enabled by registered
+``tile_tready``, stop at idle.
 
 The receiver starts a tile only while it holds one of eight bound credits.
 A credit is spent when a tile's first beat is taken and returned when the
@@ -128,8 +142,9 @@ Min/max tree and latency
 
 The tree reduces one group per cycle, one compare-select level per cycle
 (16 to 8, 8 to 4, 4 to 2 and 2 to 1 at 16 lanes). Each node computes the
-unsigned min and the unsigned max of its two inputs in parallel and treats a
-masked input as absent. The tile accumulator merges the groups of one tile and
+unsigned min and the unsigned max of its two inputs in parallel. A masked
+lane enters the tree as min 0xFFFFFFFF and max 0, so it never decides a
+bound. The tile accumulator merges the groups of one tile and
 hands the level-0 bound to the level engine with its valid bit on the group
 that carries the end of the tile.
 
@@ -169,7 +184,10 @@ that carries the end of the tile.
      - writer input register and level-1 child request
 
 The specification's limit is 9 cycles without contention, so one cycle is
-spare at either width. At 8 lanes a raw tile's last beat feeds two groups and
+spare at either width. The writer adds six cycles up to ``m_axi_awvalid`` and
+``m_axi_wvalid`` (section Writer and job completion), so the first write
+request follows 14 cycles after the last beat, against the specification's 15
+at the ports. At 8 lanes a raw tile's last beat feeds two groups and
 the tree is one level shorter, which again gives 8. The other formats feed
 only the last group from their last beat and finish a cycle earlier at 8
 lanes. Level-0 bounds have priority in the arbitration into the writer, so a
@@ -203,15 +221,18 @@ pending parents, one slot per parent column. The slots live in four SRAMs.
      - level-3 to level-9 partials
      - 128 - 2^(10-k) + column (level 3 at 0 to 63, level 9 at 126)
 
-An SRAM word is one partial entry (min in bits 31:0, max in bits 63:32). A
-merge pipeline serves each SRAM (level 1 may use one pipeline over both banks,
-because its child stream carries at most one child per cycle). A request reads
-the slot's partial, the SRAM output is registered, the child is merged (unsigned
-min and max in parallel) into a merged register, and the result is written
-back in the next cycle. The first child of a free slot is written without a
-merge. Because the SRAM returns the old word when the same address is read and
-written on one edge, the merged register and any write still in flight bypass
-the SRAM for the same slot. A child merged into a pending partial is therefore
+An SRAM word is one partial entry (min in bits 31:0, max in bits 63:32).
+Three merge pipelines serve the SRAMs: one over both level-1 banks, because the
+level-1 child stream carries at most one child per cycle, one for level 2 and
+one shared by levels 3 to 9. A request is registered when it issues. In the
+next cycle the SRAM and the scoreboard are read from flops, then the SRAM word
+arrives and the scoreboard is updated, then the child is merged (unsigned min
+and max in parallel) into a merged register, and the result is written back in
+the cycle after. The first child of a free slot is not read but merged with an
+empty partial. Because the SRAM returns the old word when the same address is
+read and written on one edge, the merged register and the register of the last
+write bypass the SRAM for a request one, two or three behind on the same
+slot. A child merged into a pending partial is therefore
 usable on the next cycle, and two children of one parent in consecutive cycles
 give the same result as two separate merges.
 
@@ -220,11 +241,13 @@ stream in raster order of the child level over the expanded range E_k
 (interface specification, section Job geometry). Positions inside the written
 range of level k-1 come from level k-1 (tile bounds for level 1, releases of
 level k-1 otherwise). Positions outside it come from that level's read-back
-stream. A small selector at the head of each level's input takes the next
-child from whichever source owns the next position and waits for it if it has
-not arrived. Releases of level k-1 appear in raster order of its written range
-by construction, and read-back delivers each level's entries in raster order,
-so both sources are already sorted.
+stream. A sequencer per level walks E_k and takes each position from the source
+that owns it, waiting if the child has not arrived. Read-back data for level k
+enters through a hold buffer with a registered ready, two entries deep for
+level 1 (children of level 0) and one entry deep above. Releases of level k-1
+appear in raster order of its written range by construction, and read-back
+delivers each level's entries in raster order, so both sources are already
+sorted.
 
 The single sorted stream is what keeps the engine free of deadlock. With
 separate queues a child of parent row R+1 can stand at the head of a queue
@@ -236,16 +259,21 @@ first, cannot join the slot that row 0 still holds, and blocks the read data
 that would release row 0. In raster order every child of parent row R comes
 before any child of row R+1, so the head never waits for an entry behind it.
 
-**Releases.** A parent is released when its child mask is full. The parent
-goes to the writer and, below level L-1, into the child stream of level k+1.
-The slot's mask then clears and its parity toggles. A child request of level k
-enters a pipeline only when room is reserved for the release it may cause, in
-the writer path and in the input of level k+1. This rule matters most for
-levels 3 to 9, which share the ``u_l3up`` pipeline and feed its releases back
-into its own inputs. Each level k of 3 and above has its own small input queue
-of level k-1 releases, arbitrated with read-back data. Entries are kept in the
-shared pipeline's input path for its own releases, at least as many as the
-pipeline is deep. Read-back data and level-2 releases can then never fill it.
+**Releases.** A parent is released when its child mask is full. The slot's
+mask then clears and its parity toggles. The parent goes into the release
+queue of level k, which has two readers: the writer and, below level L-1, the
+sequencer of level k+1. An entry leaves the queue once both have taken it. The
+queues hold 4 entries at levels 1 and 2 and 2 entries at levels 3 to 9. The
+queue of level 0 is the eight-entry bound buffer.
+
+A sequencer issues the last child of a parent only with a place reserved in
+its level's queue, so a release never waits inside a pipeline. This rule
+matters most for levels 3 to 9, which share the ``u_l3up`` pipeline and feed
+its releases back into its own inputs. A full queue waits only for the writer
+or for the sequencer of the level above, which in turn waits only for an
+earlier read-back entry or for room in its own queue. Every wait therefore
+ends on the writer or on read-back, and both progress whatever the engine
+does.
 
 Scoreboard
 ~~~~~~~~~~
@@ -259,10 +287,12 @@ a slot opens, children that lie outside the level grid are marked present.
 Children inside the grid but outside the written range arrive from read-back
 and count like any other child.
 
-With sorted child streams the parity check fails only for the few cycles in
-which the previous row's release of the same slot is still in the pipeline,
-which happens when the expanded range is one or two columns wide. The stream
-stalls for those cycles.
+The scoreboard is read in the cycle after a request issues and updated in
+the next, in stream order, and an update is forwarded to a read of the same
+slot in the following cycle. A release of parent row R therefore toggles the
+parity before the first child of row R+1 on that slot is checked, and no stream
+stalls on the parity. A child whose parity does not match leaves the slot
+unchanged. The slots are clock-gated in banks of 16.
 
 Read-back
 ~~~~~~~~~
@@ -271,40 +301,61 @@ For each child level j from 0 to L-2, ``hzp_readback`` reads the level-j
 entries at positions in E_{j+1} outside the written range of level j, in
 raster order, and delivers them through its own return buffer to level j+1's
 child stream. These positions are at most one row above and one row below the
-level's written range and one column to its left and right. The AXI fields and
-burst rules are in the interface specification, section Read-back.
+level's written range and one column to its left and right. A read context per
+level walks them as the run above the range, then the single entries left and
+right of it row by row, then the run below. Each burst covers consecutive
+needed entries inside one 64-byte block, so it has at most four beats
+(``m_axi_arlen`` at most 3) and never crosses a 4 KB boundary. The AXI fields
+and burst rules are in the interface specification, section Read-back.
 
 All reads carry the same ID, so the memory returns them in order on one R
 channel. If one level's buffer could stall that channel, data for another
 level would wait behind it and the engine could stop. A read is therefore
 issued only when its level's return buffer has space reserved for every needed
 entry of the whole burst, and ``m_axi_rready`` is high whenever the block is
-out of reset. The entry of a 128-bit beat that is not needed (because the job
-writes it, or because it lies outside the range) is discarded and takes no
-buffer space. Two needed entries of a beat that share a parent are merged with
-each other before the request and count as two children. A level's buffer
-drains only into its own child stream, and its oldest reservation is always the
-next entry that stream needs. Every level therefore makes progress. Reads run ahead of
-the tiles as far as the buffer allows, which hides the memory latency on
-the rectangle's side columns.
+out of reset. The return buffers hold 8 entries for level 0 and 4 for each of
+levels 1 to 8. A level is granted a burst only when at least half its buffer
+is free, the levels are granted round robin, and at most 16 bursts are in
+flight. A queue of burst descriptors (level, first half and entry count)
+steers each returning beat to its level's buffer, which can take both entries
+of a beat in one cycle. The entry of a beat that is not needed (because the
+job writes it, or because it lies outside the range) is discarded and takes no
+buffer space. The child stream takes the entries one per cycle, each as a
+child of its own. A level's buffer drains only into its own child stream, and
+its oldest reservation is always the next entry that stream needs. Every level
+therefore makes progress. Reads run ahead of the tiles as far as the buffer
+allows, which hides the memory latency on the rectangle's side columns.
 
 Writer and job completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The writer takes one entry per cycle from the level engine into its FIFO. Its
-``entry_ready`` is a registered not-almost-full, with room for every entry
-already in flight toward it. It computes each entry's address
-(base_k + 8 * (r * cols_k + c)), with the multiply pipelined over two cycles,
-and pairs two entries of one level into a full 16-byte write when they are
-consecutive in its input at A and A + 8 with A 16-byte aligned. Every other
-entry is written alone with half the strobes. Up to 16 writes are outstanding.
-The AW, W and AR output registers belong to ``hzp_axi_tracker``, and the AXI
-inputs land in skid registers, so no path runs from an ``m_axi_*`` input into
-the scoreboard in one cycle.
+The writer takes at most one entry per cycle from the level engine's entry
+register, which is its input register, into an eight-entry FIFO. Its
+``entry_ready`` is registered and high while at least two FIFO slots are free.
+The entry's data goes into the FIFO when it is taken. Its address
+(base_k + 8 * (r * cols_k + c)) follows through four stages (level geometry,
+three partial products of row and column count, their first sum with the
+level base, the entry index) and reaches the FIFO five cycles after the entry.
+The tracker's output register adds one cycle, so an entry written alone from
+an empty writer raises ``m_axi_awvalid`` and ``m_axi_wvalid`` six cycles after
+it entered the input register.
+
+Two entries of one level are paired into a full 16-byte write when they are
+consecutive in the writer's input at A and A + 8 with A 16-byte aligned. An
+entry whose index r cols_k + c is even and that is not the last of its level
+waits for the next entry of any level, so the pairing depends on the input
+order alone and never on timing. Every other entry is written alone with half
+the strobes. The writer stops at 16 unacknowledged writes, counting those still
+held in the tracker. The AW, W and AR output registers belong to
+``hzp_axi_tracker``, B and R are captured in registers, and ``m_axi_awready``
+and ``m_axi_wready`` only move a write between the tracker's output and skid
+registers, so no path runs from an ``m_axi_*`` input into the scoreboard in one
+cycle.
 
 The writer counts acknowledged entries from the job start (a paired write
 counts two). The job is done when that count equals the job's expected entry
-count, which ``hzp_job_ctrl`` computes over a few cycles after the start.
+count, which ``hzp_job_ctrl`` computes by shift and add within 110 cycles of
+the start. Done waits for it.
 Completion does not depend on an empty FIFO, because the last entry can still
 wait in an output register for ``m_axi_awready`` when the FIFO is already
 empty. An error response still counts its entries as acknowledged.
@@ -497,7 +548,8 @@ flops: port registers, window, lane operand and sample registers, tree levels,
 accumulator, bound buffer, queues, merge registers, SRAM-side registers,
 scoreboard banks, FIFO storage, return buffers, AXI output registers, shadow
 and configuration registers. Only small control state machines stay ungated.
-``scan_en`` opens every gate in scan shift.
+``scan_en`` opens every gate in scan shift. The synthesized netlist has 326
+clock gates, and 96.71% of the placed flip-flops are behind one.
 
 **Port registers.** The 512 data flops cannot take a gate enable from
 ``tile_tvalid``, which arrives 650 ps into the cycle. Their gate takes the
@@ -516,16 +568,21 @@ that is 2.69 mW per clock pin and 5.38 mW per SRAM at 1 GHz. ``hzp_sram_2p``
 therefore gives each clock pin its own gate, enabled by the registered read or
 write request.
 
-**Threshold voltage.** LVT is the main threshold. SLVT is used only on paths
-that need it and is limited to 25% of cells. RVT may replace LVT where slack
-allows, to save leakage.
+**Threshold voltage.** Synthesis maps to LVT only. Repair after placement may
+move a cell to SLVT where a path needs it, limited to 25% of cells, or to RVT
+where slack allows, to save leakage. The placed design is 99.83% LVT and 0.17%
+RVT, with no SLVT.
 
 Floorplan and clocking
 ----------------------
 
-The outline is 3:2, width to height, and is sized at RTL freeze for 54%
-utilization of cells, taps and macros over the core. Signals use M1 to M7. M8
-and M9 carry only power.
+The die is 199.260 by 132.840 um (3:2, width to height) around a core of
+197.100 by 130.680 um, sized for 54% utilization of cells, taps and macros
+over the core (section Area). Signals use M1 to M7. M8 and M9 carry only power.
+
+Only the pins and the four SRAMs are fixed. They are placed to give the
+arrangement below, but no unit is fenced, and timing-driven global placement
+decides where the logic finally stands.
 
 .. list-table::
    :header-rows: 1
@@ -533,10 +590,10 @@ and M9 carry only power.
 
    * - Region
      - Contents
-   * - north band, within about 10 um of the edge
+   * - north band
      - port registers, base register and window, ``tile_tready`` flop beside
-       its pins
-   * - below it, sixteen columns
+       its pins in the middle of the edge
+   * - below it
      - decode lanes, lane i under ``tile_tdata[32i+31:32i]``
    * - centre
      - min/max tree converging on the tile accumulator
@@ -544,8 +601,7 @@ and M9 carry only power.
      - ``u_l1_bank0`` and ``u_l1_bank1`` facing each other across the level-1
        merge logic
    * - middle band, east of centre
-     - ``u_l2`` and ``u_l3up`` facing each other across their merge logic,
-       scoreboard between the two pairs
+     - ``u_l2`` and ``u_l3up`` facing each other across their merge logic
    * - south band
      - writer (west half, near the write channels) and read-back (east half,
        near the read channels), AXI tracker between them
@@ -553,7 +609,13 @@ and M9 carry only power.
      - AHB registers, fabric clock tree and crossings
 
 The SRAM has all its signal pins on one edge on M4, along the west edge in R0.
-Each pair faces its pins inward.
+Each pair faces its pins inward across a 24 um channel, which holds the merge
+pipeline, the hold buffers on the SRAM inputs and the routes to about 210 SRAM
+pins. The
+pairs are centred vertically in the core, the level-1 pair at 28% of the core
+width and the other pair at 72%. Rows are cut 1 um around each SRAM, and a
+further 3 um on each pin edge is kept free of global placement, so that repair
+and hold buffers can still be placed there.
 
 .. list-table::
    :header-rows: 1
@@ -580,158 +642,217 @@ Each pair faces its pins inward.
      - west
      - east of the level-2 and level-3 merge logic
 
+Every pin is fixed on a routing track, 0.2 um long and of minimum width.
+
 .. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 10 8 8 74
 
    * - Edge
-     - Ports
+     - Pins
+     - Layer
      - Order
    * - north
-     - ``tile_*``
-     - ``tile_tdata`` in bit order from west to east above the lanes,
-       ``tile_tvalid``, ``tile_tlast``, ``tile_tuser`` and ``tile_tready``
-       together
+     - 535
+     - M3
+     - ``tile_tdata[255:0]`` from west to east, then ``tile_tvalid``,
+       ``tile_tlast``, ``tile_tuser[19:0]`` and ``tile_tready`` in the middle,
+       then ``tile_tdata[511:256]``, spread evenly over the core width
    * - south
-     - ``m_axi_*``
-     - write channels (AW, W, B) in the west half, read channels (AR, R) in
-       the east half, each bus in bit order
+     - 424
+     - M3
+     - write channels (AW, W, B, 221 pins) in the west half, read channels
+       (AR, R, 203 pins) in the east half, each bus in bit order
    * - west
-     - ``ahb_*``, ``irq_done``, ``fabric_clk``, ``ahb_hresetn``
-     - ``fabric_clk`` at the middle of the strip, buses in bit order
+     - 96
+     - M4
+     - ``ahb_*`` and ``irq_done``, with ``fabric_clk`` and ``ahb_hresetn`` in
+       the middle
    * - east
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in``, ``scan_out``
-     - ``core_clk`` at the middle of the edge
+     - 36
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, with
+       ``core_rst_n`` and ``core_clk`` in the middle
 
 .. list-table:: Power grid
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 30 54
 
    * - Layer
+     - Width and pitch (um)
      - Use
    * - M1, M2
+     - 0.018, 0.54
      - rails along the standard-cell rows
-   * - M5, M6
-     - straps, M5 also over the SRAMs' M4 supply pins
+   * - M5
+     - 0.12, 5.4
+     - straps over the core
+   * - M5 over each SRAM
+     - 0.12, 1.08
+     - straps over the SRAM's M4 supply pins, five times denser than over the
+       core
+   * - M6
+     - 0.288, 5.4
+     - straps
    * - M7
+     - 0.544, 10.8
      - straps that carry the via stack to M8
-   * - M8, M9
-     - straps at the pitch that meets the static drop limit, the M9 straps
-       being the block's supply pins
+   * - M8
+     - 1.6, 21.6
+     - straps
+   * - M9
+     - 1.6, 21.6
+     - straps, the block's supply pins
 
-The core clock enters on the east edge and is built as one balanced tree. Port
-registers of every interface sit within 5% of the period (50 ps) of the tree's
-mean arrival, which is the reference of the port budgets. The clock gates of
-the SRAMs hang on the register tree, not on a separate macro tree. The fabric
-clock has a small tree of its own in the west strip.
+Each pitch holds one VDD and one VSS strap. The M6 to M7 and M8 to M9 via
+arrays use cut pitches of 0.078 and 0.114 um, because the tool's default
+arrays break the deck's via spacing rules on those layers.
+
+The core clock enters on the east edge and is to be built as one balanced
+tree. Port registers of every interface must sit within 5% of the period
+(50 ps) of the tree's mean arrival, which is the reference of the port
+budgets. The clock gates of the SRAMs hang on the register tree, not on a
+separate macro tree. The fabric clock has a small tree of its own in the west
+strip. The clock trees are not built yet. The design has been placed but not
+routed, and placement timing uses ideal clocks.
 
 Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are on ``core_clk`` and chain 15
-is on ``fabric_clk``. No chain crosses a domain. Chains are balanced in
-length within each domain. Flops are swapped to SDFH cells after floorplan and
-stitched in placement order after global placement. SDFH has only a QN output,
-so a chain inverts its data at every flop it passes, and the shift check
-expects the resulting polarity at ``scan_out``. No chain ends on a
-synchronizer's first stage, because that flop's output may be metastable in
-function and must load only the second stage, not a port wire. In scan shift
-(``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 10 ns, every clock
-gate is open and ``core_rst_n`` reaches the core without the synchronizer. The
-scan ports stand in the RTL with outputs tied low and are listed as inserted.
+The block has 16 scan chains. Chains 0 to 14 are on ``core_clk`` and hold
+1,082 flops (chain 0) or 1,083 flops (chains 1 to 14). Chain 15 is on
+``fabric_clk`` and holds 511 flops. No chain crosses a domain. Flops are
+swapped to SDFHx1 cells after floorplan. After global placement each domain is
+cut into bands of equal count, and each chain is stitched through its band in
+a serpentine toward the east-edge pins. A port buffer drives every
+``scan_out``. SDFH has only a QN output, so a chain inverts its data at every
+flop it passes, and a chain of odd length (every chain except chain 0) delivers
+its data inverted at ``scan_out``. No chain ends on a synchronizer's first
+stage, because that flop's output may be metastable in function and must load
+only the second stage, not a port wire. In scan shift (``scan_en`` = 1,
+``scan_mode`` = 1) both clocks run at 10 ns, every clock gate is open and
+``core_rst_n`` reaches the core without the synchronizer. The scan ports stand
+in the RTL with outputs tied low and are listed as inserted.
 
 Sizes and margins
 -----------------
 
-Figures in this section are estimates until synthesis and layout replace them
-in the table under Measured results.
+Area, outline and pins below follow from synthesis and placement. The other
+figures in this section are estimates until sign-off replaces them in the
+table under Measured results.
 
 Area
 ~~~~
 
-The area is estimated from the storage that the function needs, with SDFHx1
-scan flops of 0.365 um2 and about 0.09 um2 for an average logic cell.
-
-.. list-table:: Flip-flops by unit (estimate, 16 lanes)
+.. list-table:: Synthesized cells and flip-flops by unit (run S5, 16 lanes)
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 30 12 14 44
 
    * - Unit
-     - Storage
+     - Cells
      - Flops
-   * - ``hzp_tile_rx``
-     - port registers (534), base (32), window (2 x 512), control
-     - 1,650
-   * - ``hzp_decode_lane`` x 16
-     - operand and sample registers, about 68 per lane
-     - 1,100
-   * - ``hzp_minmax_tree``
-     - 512 + 256 + 128 + 64 node bits, accumulator
-     - 1,050
+     - Main storage
    * - ``hzp_level_engine``
-     - bound buffer (8 x 64), merge pipelines, level queues
-     - 3,300
-   * - ``hzp_scoreboard``
-     - 511 x (4 + 1)
-     - 2,560
-   * - ``hzp_job_ctrl``
-     - per-level ranges, counters, expected count
-     - 500
-   * - ``hzp_writer``
-     - entry FIFO, address pipeline, counters
-     - 1,200
+     - 39,652
+     - 7,198
+     - three scoreboards (511 slots), release queues and bound buffer, hold
+       buffers, merge pipelines
    * - ``hzp_readback``
-     - nine read contexts, return buffers (8 + 8 x 4 entries)
-     - 3,000
-   * - ``hzp_axi_tracker``
-     - AW, W and AR output registers, counters
-     - 330
+     - 16,439
+     - 3,367
+     - nine read contexts, return buffers (8 + 8 x 4 entries), 16 burst
+       descriptors
+   * - ``hzp_decode_lane`` x 16
+     - 9,744
+     - 1,328
+     - operand and sample registers
+   * - ``hzp_minmax_tree``
+     - 8,204
+     - 1,038
+     - tree levels and accumulator
+   * - ``hzp_writer``
+     - 5,584
+     - 1,103
+     - address pipeline, entry FIFO, response count
    * - ``hzp_ahb_regs``
-     - configuration (422), control, status, bus phase
-     - 550
+     - 2,839
+     - 499
+     - configuration, control and status
+   * - ``hzp_tile_rx``
+     - 2,384
+     - 955
+     - port registers, window, first-beat registers
+   * - ``hzp_axi_tracker``
+     - 1,630
+     - 569
+     - AW, W and AR output and skid registers
+   * - ``hzp_job_ctrl``
+     - 1,452
+     - 269
+     - geometry, expected count
    * - ``hzp_cfg_cdc``
-     - shadow configuration (422), handshakes
-     - 460
+     - 1,434
+     - 473
+     - shadow configuration, synchronizers
+   * - top
+     - 31
+     - 2
+     - reset synchronizer
    * - total
+     - 89,393
+     - 16,755
      -
-     - 15,700
 
-.. list-table:: Area (estimate)
+Unit counts include each unit's submodules and are taken before the netlist
+is flattened. The flat netlist has 89,114 cells: 16,755 DFFHQNx1 flops, 10,946
+INVx1 (mostly one behind the QN output of each flop), 6,750 BUFx2, 326 ICGx1
+and the four SRAMs. Within the level engine the three scoreboards take 8,591,
+4,433 and 3,837 cells.
+
+Placement gives 85,512 cells (taps and SRAMs aside) against the planned 50,000.
+Two units account for most of the difference. The level engine, 39,652 cells,
+holds the 511-slot scoreboards in flip-flops, with their write decode and
+256-way read, and the release queues, each with two readers and a reservation
+count. Read-back, 16,439 cells, holds a return buffer per level (2,560 flops)
+and a read context per level. The estimate had also counted about 33,000 other
+cells against the 72,000 that synthesis gives, of which about 11,000 are
+inverters behind the flops' QN outputs. The planned size is therefore corrected
+to about 86,000 placed cells with 16 decode lanes. The function is not cut and
+nothing is padded, and the count stays below the specification's limit of
+100,000.
+
+.. list-table:: Outline
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 70 30
 
    * - Item
-     - Count
      - Area (um2)
-   * - scan flip-flops
-     - 15,700
-     - 5,720
-   * - other logic, buffers and hold cells
-     - 33,000
-     - 2,970
-   * - clock gates (ICGx1, 0.262 um2)
-     - 600
-     - 160
+   * - synthesized standard cells (S5)
+     - 11,807.7
+   * - scan swap, 16,755 flops from DFFHQNx1 to SDFHx1
+     - +1,221.4
+   * - placement, -3% (floorplan repair removes synthesis buffers)
+     - -354.2
    * - tap cells
-     - 3,000
-     - 90
-   * - SRAMs (8.36 x 33.6 um)
-     - 4
-     - 1,120
+     - +127.0
+   * - SRAMs, 4 x 8.36 x 33.6 um
+     - +1,123.6
    * - total
-     -
-     - 10,060
+     - 13,925.5
 
-At 54% utilization the core needs 10,060 / 0.54 = 18,630 um2, which at 3:2
-is about 167 by 111 um. The placed cell count is then about 52,300, near the
-planned 50,000. The outline is fixed at RTL freeze from the placed area.
+At 54% utilization the core needs 13,925.5 / 0.54 = 25,788 um2. A 3:2 die
+with a 1.08 um margin on each side then gives a core of 484 rows of 0.27 um by
+3,650 sites of 0.054 um, 197.100 by 130.680 um (25,757 um2), and a die of
+199.260 by 132.840 um. The placement change of -3% was measured on the first
+placement, whose cells came out 3.1% below synthesis. Placement run P5 reaches
+54.2%.
 
 Pins
 ~~~~
 
-Pins on the north and south edges use M5 and pins on the east and west edges
-use M4, both at a 0.048 um track pitch. The table uses the estimated outline.
+Pins on the north and south edges use M3 at a 0.036 um track pitch and pins
+on the east and west edges use M4 at 0.048 um, over the core's width and
+height.
 
 .. list-table::
    :header-rows: 1
@@ -742,41 +863,41 @@ use M4, both at a 0.048 um track pitch. The table uses the estimated outline.
      - Length (um)
      - Tracks
      - Share used
-     - Pitch if spread (um)
+     - Pitch (um)
    * - north
      - 535
-     - 167
-     - 3,480
-     - 15%
-     - 0.31
+     - 197.1
+     - 5,475
+     - 10%
+     - 0.37
    * - south
      - 424
-     - 167
-     - 3,480
-     - 12%
-     - 0.39
+     - 197.1
+     - 5,475
+     - 8%
+     - 0.45 (write), 0.49 (read)
    * - west
      - 96
-     - 111
-     - 2,310
+     - 130.7
+     - 2,722
      - 4%
-     - 1.16
+     - 1.36
    * - east
      - 36
-     - 111
-     - 2,310
-     - 2%
-     - 3.08
+     - 130.7
+     - 2,722
+     - 1%
+     - 3.63
 
-The north edge is the densest. Spreading ``tile_tdata`` over the sixteen lane
-columns gives about 10 um per lane and 0.32 um (six or seven tracks) per bit,
-which leaves room for the M5 power straps between pins.
+The north edge is the densest. Its pins stand ten M3 tracks apart, about
+12 um of edge per lane, with the 23 tile control pins taking 8.5 um in the
+middle.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
 
 Port budgets are referenced to the mean arrival of the clock tree at the port
-registers. Every output is driven straight from a flop.
+registers. Every output that is not constant is driven straight from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +965,12 @@ ten levels and writes 349,525 entries, which fits the 20-bit entry count.
 Read-back return buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A burst of 16 beats can carry 32 needed entries (a row above or below the
-rectangle), more than a return buffer holds, so each read is shortened to the
-needed entries that its level's buffer can reserve when it is issued. The
-buffers hold 8 entries for level 0 and 4 for each of levels 1 to 8. The top
+A burst stays inside one 64-byte block, so it carries at most eight entries,
+and it is shortened further to the needed entries that its level's buffer can
+reserve when it is issued. The buffers hold 8 entries for level 0 and 4 for
+each of levels 1 to 8. Because a level is granted only when half its buffer is
+free, a burst on a long run carries at least four entries at level 0 and two
+above, unless the run or the block ends first. The top
 and bottom rows of a level are read once per job and cost only their read
 latency. A side column needs one entry per child row, two for a rectangle with
 both sides inside the surface. At the full tile rate and a read latency of T
@@ -864,115 +987,167 @@ locked estimate is 2 mW per SRAM, and the Liberty model adds the clock-pin
 energy. In the worst case, with both clock pins toggling every cycle (as in a
 test with every gate open), an SRAM draws 1.345 pJ x 2 edges x 2 pins x 1 GHz
 + 2 mW = 7.4 mW, or 10.5 mA at 0.7 V, within its 8.36 by 33.6 um footprint.
-This is 3.7 times the locked estimate, and the grid over the SRAMs is
-therefore sized for
-the SRAM power that sign-off reports and not for 2 mW alone.
+This is 3.7 times the locked estimate, so the grid over the SRAMs is sized
+for this worst case and not for 2 mW alone. With the clock gates working, the
+power run on the placed design gives 1.87 mW for all four SRAMs at the full
+tile rate.
 
 The macro's VDD and VSS pins are M4 stripes every 0.768 um across its whole
-width, so an M5 strap over the macro crosses about 44 of each. Two M5 straps
-per macro give 88 V4 vias per rail at 11.8 ohm, 0.13 ohm in parallel, which
-drops 1.4 mV at 10.5 mA. An M5 strap 0.12 um wide has about 3.9 ohm/um, and a
-5.4 um segment between M6 crossings, loaded evenly with half the macro's
-current per unit length, drops about 2 mV. The standard cells draw a fraction
-of that density over a far larger area. The M8 and M9 pitch is then set so that
-the whole drop, from the M9 pins to the M1 rails, stays within 14 mV at the
-power that sign-off reports.
+width, so an M5 strap over the macro crosses about 44 of each. The SRAM grid's
+M5 pitch of 1.08 um puts seven straps of each net over a macro, which give
+about 300 V4 vias per rail at 11.8 ohm, 0.04 ohm in parallel, and drop 0.4 mV
+at 10.5 mA. An M5 strap 0.12 um wide has about 3.9 ohm/um, and a 5.4 um
+segment between M6 crossings, loaded evenly with a seventh of the macro's
+current per unit length, drops about 0.6 mV. The standard cells draw a
+fraction of that density over a far larger area. The whole drop, from the M9
+pins to the M1 rails, is left to the sign-off IR drop analysis, which has not
+been run yet because the design is not routed.
 
 Measured results
 ~~~~~~~~~~~~~~~~
 
-Figures that only synthesis and layout can give. Every entry marked pending is
-filled from a run record with the run that gave it.
+Figures that only synthesis, layout and the testbench can give, with the run
+that gave each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 12 88
+
+   * - Run
+     - Content
+   * - S5
+     - synthesis of the flow's run 5
+   * - P5
+     - placement of the flow's run 5, with scan swap, scan stitch and setup
+       repair at SS
+   * - B2
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL
+   * - W1
+     - ``scripts/power_ratio.sh`` on the placed database of P5, TT, 0.7 V,
+       25 C, with the activity of the testbench runs ``workload``,
+       ``quarter`` and ``idle``
+
+P5 times the design after placement with ideal clocks and estimated
+parasitics. W1 runs the testbench's activity on the placed netlist without a
+clock tree, so its figures are estimates and clock-tree power is missing from
+them. The design has been placed but not yet routed, so the clock tree,
+routing, sign-off timing with parasitics, IR drop and the sign-off SRAM power
+are not measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 26 14
 
    * - Figure
      - Target
      - Measured
      - Run
    * - synthesized cells (16 lanes)
-     - about 50,000
-     - pending
-     - pending
-   * - placed cells
-     - about 50,000
-     - pending
-     - pending
+     - at most 100,000
+     - 89,114
+     - S5
+   * - placed cells, taps and SRAMs aside
+     - about 86,000 (first estimate 50,000)
+     - 85,512
+     - P5
    * - flip-flops
-     - estimate 15,700
-     - pending
-     - pending
+     - first estimate 15,700
+     - 16,755
+     - S5, P5
    * - gated flip-flops
      - at least 90%
-     - pending
-     - pending
-   * - cell, tap and macro area (um2)
-     - estimate 10,060
-     - pending
-     - pending
+     - 96.71%
+     - P5
    * - utilization
      - 54%
-     - pending
-     - pending
+     - 54.2%
+     - P5
    * - die outline (um)
-     - 3:2, estimate 167 x 111
-     - pending
-     - pending
-   * - worst setup slack, ``core_clk`` (SS)
+     - 3:2
+     - 199.260 x 132.840
+     - P5
+   * - worst setup slack, ``core_clk`` (SS, ideal clocks)
+     - at least 0 ps
+     - +6.6 ps
+     - P5
+   * - worst setup slack, ``fabric_clk`` (SS, ideal clocks)
+     - at least 0 ps
+     - +1202.2 ps
+     - P5
+   * - total negative setup slack (SS)
      - 0 ps
-     - pending
-     - pending
-   * - worst setup slack, ``fabric_clk`` (SS)
      - 0 ps
-     - pending
-     - pending
-   * - slack of the ``tile_tready`` decision path
-     - 0 ps
-     - pending
-     - pending
-   * - worst hold slack (FF)
-     - 0 ps
-     - pending
-     - pending
-   * - port registers against mean tree arrival
-     - within 50 ps
-     - pending
-     - pending
-   * - ``core_clk`` skew and insertion delay
-     -
-     - pending
-     - pending
-   * - SLVT share of cells
-     - at most 25%
-     - pending
-     - pending
-   * - sustained ``tile_cycles`` x ``DECODE_LANES``
-     - at most 64.64
-     - pending
-     - pending
-   * - standard-cell power, full rate (TT)
-     -
-     - pending
-     - pending
-   * - idle power / full
-     - at most 15%
-     - pending
-     - pending
-   * - quarter-rate power / full
-     - at most 40%
-     - pending
-     - pending
-   * - SRAM power, each (Liberty)
-     -
-     - pending
-     - pending
-   * - static IR drop, VDD and VSS
-     - at most 2% (14 mV)
-     - pending
-     - pending
+     - P5
+   * - ``tile_tready`` decision, pins to flop (SS)
+     - at least 0 ps
+     - +67.0 ps
+     - P5
+   * - ``tile_tready`` flop to pin (SS)
+     - at least 0 ps
+     - +89.0 ps
+     - P5
+   * - threshold mix
+     - SLVT at most 25%
+     - LVT 99.83%, RVT 0.17%, SLVT 0%
+     - P5
    * - scan chain lengths
      - balanced per domain
-     - pending
-     - pending
+     - 15 x 1,082 or 1,083 (``core_clk``), 1 x 511 (``fabric_clk``)
+     - P5
+   * - sustained ``tile_cycles`` x ``DECODE_LANES``
+     - at most 64.64
+     - 4.00 x 16 = 64.0
+     - B2
+   * - cycles from the last beat to the first write request
+     - at most 15
+     - 14 for every format
+     - B2
+   * - line and branch coverage
+     -
+     - 99.79%, 99.18%
+     - B2
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20
+     - B2
+   * - standard-cell power, full rate (TT)
+     -
+     - 11.861 mW
+     - W1
+   * - idle power / full
+     - at most 15%
+     - 7.7% (0.916 mW)
+     - W1
+   * - quarter-rate power / full
+     - at most 40%
+     - 32.4% (3.838 mW)
+     - W1
+   * - SRAM power, four SRAMs, full / quarter / idle (Liberty)
+     -
+     - 1.87 / 0.85 / 0.52 mW
+     - W1
+   * - clock tree: ``core_clk`` skew and insertion delay, port registers
+       against mean tree arrival
+     - within 50 ps
+     - not measured yet, no clock tree
+     -
+   * - worst hold slack (FF)
+     - at least 0 ps
+     - not measured yet, needs the clock tree and hold repair
+     -
+   * - routing (overflow, DRC, antennas)
+     - clean
+     - not measured yet, not routed
+     -
+   * - sign-off setup and hold slack with extracted parasitics
+     - at least 0 ps
+     - not measured yet, not routed
+     -
+   * - static IR drop, VDD and VSS
+     - at most 2% (14 mV)
+     - not measured yet, not routed
+     -
+   * - SRAM power from sign-off
+     -
+     - not measured yet, not routed
+     -

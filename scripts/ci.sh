@@ -49,6 +49,7 @@ function_pid=$!
 
 step model_self_test python3 model/hzp_model.py --self-test
 step model_fault bash -c '! python3 model/hzp_model.py --self-test --inject negative-zero'
+step lanes_check make --no-print-directory lanes-check
 step reset_xcheck make --no-print-directory reset-xcheck
 step reset_xcheck_fault make --no-print-directory reset-xcheck-fault
 step flow_place make --no-print-directory place
