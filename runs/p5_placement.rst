@@ -46,3 +46,14 @@ SRAM pin edge.
 
 Not checked in this run: the clock tree, routing, extracted parasitics, hold
 at the fast corner with a built tree, DRC, IR drop and sign-off power.
+
+The CI driver, run from a clean clone of commit 1d69e41 with an empty HOME,
+rebuilt the design from the RTL in 30 minutes at 4 threads, beside the
+sign-off of the bench, coverage and mutants, and gave the same placement:
+
+.. code-block:: text
+
+   worst slack max 6.6
+   tns max 0.0
+   check_floorplan: all passed
+   10 passed, 0 failed

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] report_clock.tcl]
+
+# port budgets against the built tree
+# SDC_FILE is not set in this stage, so the constraints come by their own name.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# tree figures before repair
+# A failed report must not cost the tree, so each is caught.
+foreach step {report_clock_buffers {report_clock_slack tree}} {
+  if { [catch $step message] } {
+    puts "report failed: $step: $message"
+  }
+}
+if { [catch report_clock_arrivals latencies] } {
+  puts "report failed: report_clock_arrivals: $latencies"
+} elseif { [catch {report_port_registers $latencies} message] } {
+  puts "report failed: report_port_registers: $message"
+}
+
+# setup and hold repair with the tree
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures after repair
+foreach step {report_clock_buffers {report_clock_slack repaired}} {
+  if { [catch $step message] } {
+    puts "report failed: $step: $message"
+  }
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1

@@ -1,0 +1,144 @@
+# clock buffers
+proc ::report_clock_buffers {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^(clkbuf|clkload|delaybuf|clone|hold|rebuffer|split|wire)} [$inst getName] -> kind] } {
+      dict incr counts "$kind [[$inst getMaster] getName]"
+    }
+  }
+  dict for {key count} $counts {
+    puts [format "cells %-40s %6d" $key $count]
+  }
+}
+
+# insertion delay and spread at the registers, SRAM clock pins against them
+proc ::report_clock_arrivals {} {
+  set sram_masters [::clock_arrival::macros]
+  set latencies [::clock_arrival::latencies $sram_masters]
+  dict for {clock pins} $latencies {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      set values [lsort -real $values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "arrival %-10s %-5s registers %6d min %6.1f mean %6.1f max %6.1f spread %5.1f ps" \
+        $clock $corner [llength $values] [lindex $values 0] $mean [lindex $values end] \
+        [expr {[lindex $values end] - [lindex $values 0]}]]
+      dict set means $clock $corner $mean
+    }
+  }
+  foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+    foreach name {rclk wclk} {
+      set pin [get_pins "[get_full_name $inst]/$name"]
+      set vertex [lindex [$pin vertices] 0]
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        dict for {corner time} $corners {
+          set mean [dict get $means $clock $corner]
+          puts [format "sram %-45s %-5s %6.1f ps, %+6.1f against the register mean" \
+            [get_full_name $pin] $corner [expr {$time * 1e12}] [expr {$time * 1e12 - $mean}]]
+        }
+      }
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "worst register clock pin slew, all corners: %.1f ps at %s" $worst $worst_pin]
+  foreach corner {slow fast} {
+    puts "skew $corner"
+    report_clock_skew -corner $corner -digits 1
+  }
+  return $latencies
+}
+
+# registers at the ports of each interface against their clock's mean arrival
+proc ::report_port_registers {latencies} {
+  set sinks [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      dict set sinks [get_full_name $pin] [list $clock $corners]
+    }
+  }
+  set means [dict create]
+  dict for {clock pins} $latencies {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+    dict for {corner values} $times {
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  set found [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [regexp {^(core_clk|fabric_clk|scan_en|scan_mode|core_rst_n|ahb_hresetn)$} $name] } {
+      continue
+    }
+    regexp {^(tile|m_axi_aw|m_axi_w|m_axi_b|m_axi_ar|m_axi_r|ahb|irq|scan)} $name -> interface
+    if { [get_property $port direction] eq "input" } {
+      set pins [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $pins {
+      if { [catch {get_cells -of_objects $pin} cell] || $cell eq "" } {
+        continue
+      }
+      set clock_pin "[get_full_name $cell]/CLK"
+      if { [dict exists $sinks $clock_pin] } {
+        dict set found $interface $clock_pin 1
+      }
+    }
+  }
+  dict for {interface pins} $found {
+    foreach corner {slow fast} {
+      set worst 0.0
+      set worst_pin ""
+      foreach pin [dict keys $pins] {
+        lassign [dict get $sinks $pin] clock corners
+        set offset [expr {([dict get $corners $corner] - [dict get $means $clock $corner]) * 1e12}]
+        if { abs($offset) > abs($worst) } {
+          set worst $offset
+          set worst_pin $pin
+        }
+      }
+      puts [format "ports %-9s %-5s %4d registers, worst %+6.1f ps from the %s mean at %s" \
+        $interface $corner [dict size $pins] $worst $clock $worst_pin]
+    }
+  }
+}
+
+# worst setup and hold per clock and corner
+proc ::report_clock_slack {label} {
+  foreach clock {core_clk fabric_clk} {
+    foreach corner {slow fast} {
+      foreach {delay check} {max setup min hold} {
+        set slack "none"
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+            -path_group $clock] {
+          set slack [format "%.1f" [get_property $path slack]]
+          set end [get_full_name [get_property $path endpoint]]
+          set slack "$slack at $end"
+        }
+        puts "slack $label $clock $corner $check $slack"
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    puts "tns $label $corner setup [format %.1f [total_negative_slack -corner $corner -max]] hold [format %.1f [total_negative_slack -corner $corner -min]]"
+    puts "violators $label $corner setup [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]] hold [llength [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
+  }
+}

@@ -66,7 +66,7 @@ Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement, the floorplan check and its fault test, the threshold mix and the early sign-off |
+| `make ci` | the test command (about 40 minutes at 4 threads): bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement, the floorplan check and its fault test, the threshold mix and the early sign-off |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make place-report` | cells, flops, thresholds, utilization and worst paths by unit |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
