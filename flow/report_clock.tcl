@@ -44,16 +44,17 @@ proc ::report_clock_arrivals {} {
       }
     }
   }
-  set worst 0.0
-  set worst_pin ""
+  set worst [dict create flop {0.0 ""} sram {0.0 ""}]
   foreach pin [all_registers -clock_pins] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters ? "sram" : "flop"}]
     set slew [get_property $pin slew_max]
-    if { $slew > $worst } {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    if { $slew > [lindex [dict get $worst $kind] 0] } {
+      dict set worst $kind [list $slew [get_full_name $pin]]
     }
   }
-  puts [format "worst register clock pin slew, all corners: %.1f ps at %s" $worst $worst_pin]
+  dict for {kind figure} $worst {
+    puts [format "worst %s clock pin slew, all corners: %.1f ps at %s" $kind {*}$figure]
+  }
   foreach corner {slow fast} {
     puts "skew $corner"
     report_clock_skew -corner $corner -digits 1

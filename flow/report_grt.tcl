@@ -14,3 +14,4 @@ if { [catch report_clock_arrivals latencies] } {
 }
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_checks -path_delay min -corner slow -group_path_count 2 -digits 1

@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command on the full
 design at 16 decode lanes. Slack is the worst setup slack on ``core_clk`` at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
-Placement runs use ideal clocks and estimated parasitics. No run has reached
-the clock tree, routing or DRC yet, so those columns are empty.
+Placement runs use ideal clocks and estimated parasitics. Only C1 has reached the clock tree, and no
+run has finished routing or DRC yet.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,16 @@ the clock tree, routing or DRC yet, so those columns are empty.
      - 54.2%
      - 85,512
      - ``p5_placement.rst``
+   * - C1
+     - clock tree, repair; global route stopped
+     - +4.1 (after repair)
+     - 0
+     - -35.3 slow, -27.4 fast
+     - not known, stopped in overflow iterations
+     - not run
+     - 54.2% before repair, cells +8.3% after
+     - 106,089
+     - ``c1_clock_tree.rst``
    * - B1
      - bench on RTL
      - 

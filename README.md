@@ -55,7 +55,11 @@ full `signoff run` in both modes, the scan flush on a final netlist, IR drop
 and sign-off power. The placed cell count is 1.7 times the planned 50,000; the
 specification gives the measured size and its causes. The read-back unit's
 descriptor select is the tightest path (+6.6 ps) and needs an RTL change
-before the clock tree. Shift-mode hold is not repaired by the flow yet.
+before the clock tree. A first clock tree trial (run C1) met setup at +4.1 ps
+after repair, but hold repair added 16,712 buffers, mostly for the direct scan
+hops, and still missed by up to 35 ps; the tree builder clocks every clock gate
+about 170 ps ahead of its flops, and global routing was stopped before it
+finished. The record lists the changes that come next.
 
 ## Use
 
