@@ -18,6 +18,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
 
+# The stages from the clock tree on read their own settings and run on more
+# threads. Each result repeats exactly only at the same thread count.
+LAYOUT_CORES ?= 8
+ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/layout.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  VERILOG_FILES="$(abspath $(RTL))" \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  NUM_CORES=$(LAYOUT_CORES)
+
 RESULTS = $(FLOW_WORK)/results/asap7/coot_hzp/base
 REPORTS = $(FLOW_WORK)/reports/asap7/coot_hzp/base
 LOGS = $(FLOW_WORK)/logs/asap7/coot_hzp/base
@@ -30,23 +40,33 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk 
   flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
   flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/layout.mk \
+  flow/cts.tcl flow/post_cts.tcl flow/report_clock.tcl constraints/coot_hzp_func.sdc
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/layout.mk \
+  flow/report_grt.tcl flow/report_clock.tcl
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/layout.mk
+FINISH_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/layout.mk flow/final_rc.tcl
 
 # A stage reruns when the content of its inputs changes, never on dates alone:
 # each stamp is rewritten only when the digest of those inputs differs.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(ORFS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(or $(2),$(ORFS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # a stage whose guard fails leaves no result behind to be taken for a good one
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place place-report check-floorplan check-floorplan-fault early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route layout place-report check-floorplan check-floorplan-fault early flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+layout: $(RESULTS)/6_final.gds
 
 $(STAMPS)/yosys: FORCE
 	$(call stamp,$(YOSYS_INPUTS))
@@ -59,6 +79,18 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(ORFS_LAYOUT))
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS),$(ORFS_LAYOUT))
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ORFS_LAYOUT))
+
+$(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS),$(ORFS_LAYOUT))
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -80,6 +112,19 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS_LAYOUT) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS_LAYOUT) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish
+	$(ORFS_LAYOUT) do-finish
+	$(ORFS_LAYOUT) do-gds
 
 # cell counts, slack by clock and unit, and the tile_tready paths
 place-report: $(RESULTS)/3_place.odb

@@ -72,3 +72,27 @@ lanes-check:
 	fi
 	grep -q hzp_error_decode_lanes_must_be_8_or_16 $(CHECKS)/lanes9.log
 	echo "DECODE_LANES=9 failed to elaborate, as it must"
+
+# scan flush of every chain on the final netlist
+SCAN_CHAINS = $(REPORTS)/scan_chains.txt
+
+.PHONY: scan-flush scan-flush-fault clock-report signoff
+
+# insertion delay, spread and port registers of each clock on the final layout
+clock-report: $(RESULTS)/6_final.gds
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+
+scan-flush: $(RESULTS)/6_final.gds
+	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+	  --work $(CHECKS)/scan_flush
+
+# the same flush with one chain connection open must fail, and not for want of a model
+scan-flush-fault: $(RESULTS)/6_final.gds
+	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+	  --work $(CHECKS)/scan_flush_fault --break-chain 7; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "scan flush failed on the open chain, as it must"; \
+	else echo "scan flush gave status $$status on an open chain"; exit 1; fi
+
+# layout, the sign-off command in full and the own checks
+signoff:
+	scripts/signoff.sh

@@ -19,6 +19,8 @@ if { [catch report_clock_arrivals latencies] } {
   puts "report failed: report_port_registers: $message"
 }
 
+report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew}
+
 # setup and hold repair with the tree
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper

@@ -62,6 +62,49 @@ proc ::report_clock_arrivals {} {
   return $latencies
 }
 
+# registers a port reaches through buffers and inverters only
+# OpenSTA's fanin search crashed on this design, so the walk runs on the database.
+proc ::port_register_clock_pins {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  set registers {}
+  set nets [list $net]
+  set visited [dict create]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if { !$outward } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm CLK] ne "NULL" } {
+        lappend registers "[$inst getName]/CLK"
+        continue
+      }
+      if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if { $next && [$other getNet] ne "NULL" } {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # registers at the ports of each interface against their clock's mean arrival
 proc ::report_port_registers {latencies} {
   set sinks [dict create]
@@ -89,16 +132,7 @@ proc ::report_port_registers {latencies} {
       continue
     }
     regexp {^(tile|m_axi_aw|m_axi_w|m_axi_b|m_axi_ar|m_axi_r|ahb|irq|scan)} $name -> interface
-    if { [get_property $port direction] eq "input" } {
-      set pins [get_fanout -from $port -flat -endpoints_only]
-    } else {
-      set pins [get_fanin -to $port -flat -startpoints_only]
-    }
-    foreach pin $pins {
-      if { [catch {get_cells -of_objects $pin} cell] || $cell eq "" } {
-        continue
-      }
-      set clock_pin "[get_full_name $cell]/CLK"
+    foreach clock_pin [::port_register_clock_pins $name] {
       if { [dict exists $sinks $clock_pin] } {
         dict set found $interface $clock_pin 1
       }

@@ -5,24 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failed_steps=()
-
-step() {
-  local name="$1"
-  shift
-  echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "pass  $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $name (log: $out/$name.log)"
-    tail -20 "$out/$name.log"
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-  fi
-}
+source scripts/steps.sh
 
 # signoff's verdict line: PARTIAL means every check that was run passed
 verdict_ok() {
@@ -70,8 +53,4 @@ else
 fi
 cat "$out/function_signoff.out"
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

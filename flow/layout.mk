@@ -1,0 +1,24 @@
+# Settings for the stages from the clock tree on. The stages up to placement
+# read config.mk alone, so a change here reruns nothing before the tree.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+# Timing repair runs in the post hook, after the constraints are read again
+# with the built tree, so that the port budgets count from its mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# the locked hold uncertainty already carries the margin against sign-off
+export HOLD_SLACK_MARGIN = 5
+export CTS_SNAPSHOTS = 1
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

@@ -1,0 +1,27 @@
+# counted steps for the ci and sign-off drivers; any failure fails the run
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (log: $out/$name.log)"
+    tail -20 "$out/$name.log"
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+summary() {
+  if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+  fi
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
