@@ -847,6 +847,17 @@ with a 1.08 um margin on each side then gives a core of 484 rows of 0.27 um by
 placement, whose cells came out 3.1% below synthesis. Placement run P5 reaches
 54.2%.
 
+The RTL is frozen at the state that P5 placed, and the outline is fixed with
+it. In P5 the standard cells take 12,727.1 um2, the taps 101.1 um2 and the
+four SRAMs 1,123.6 um2, 13,951.8 um2 in all. At 54% this calls for a core of
+25,837 um2, and the grid of rows and sites gives the 25,757.0 um2 core above
+(54.17%). The die of 199.260 by 132.840 um, 26,469.7 um2 at 3:2, is the
+outline that the specification's limits take as their goal on
+``die_area_um2``. The clock tree, hold buffers and repair after placement
+raise the cell area to 14,172.9 um2 (59.8%) at global routing (run C2)
+without moving the outline. A later RTL change needs a reason from a report,
+a review finding or a failing test.
+
 Pins
 ~~~~
 

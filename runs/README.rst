@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command on the full
 design at 16 decode lanes. Slack is the worst setup slack on ``core_clk`` at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
-Placement runs use ideal clocks and estimated parasitics. Only C1 has reached the clock tree, and no
-run has finished routing or DRC yet.
+Placement runs use ideal clocks and estimated parasitics, later runs the
+built tree with placement or global-route estimates.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,16 @@ run has finished routing or DRC yet.
      - 54.2% before repair, cells +8.3% after
      - 106,089
      - ``c1_clock_tree.rst``
+   * - C2
+     - clock tree, repair, global route
+     - +0.1 (global route)
+     - 0
+     - +4.9 fast, +17.6 slow
+     - 0 on every layer
+     - not run
+     - 54.2% before the tree
+     - about 97,600
+     - ``c2_clock_tree.rst``
    * - B1
      - bench on RTL
      - 
