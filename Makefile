@@ -31,6 +31,9 @@ ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(FLOW_WORK)/results/asap7/coot_hzp/base
 REPORTS = $(FLOW_WORK)/reports/asap7/coot_hzp/base
 LOGS = $(FLOW_WORK)/logs/asap7/coot_hzp/base
+FINAL = $(RESULTS)
+# the timing ECO on the routed database writes a flow variant of its own
+ECO = $(FLOW_WORK)/results/asap7/coot_hzp/eco
 STAMPS = $(FLOW_WORK)/stamps
 
 YOSYS_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
@@ -45,6 +48,8 @@ CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/l
 GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/layout.mk \
   flow/report_grt.tcl flow/report_clock.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/layout.mk
+ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/layout.mk flow/eco.tcl \
+  constraints/coot_hzp_func.sdc
 FINISH_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/layout.mk flow/final_rc.tcl
 
 # A stage reruns when the content of its inputs changes, never on dates alone:
@@ -58,7 +63,7 @@ endef
 # a stage whose guard fails leaves no result behind to be taken for a good one
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts grt route layout place-report check-floorplan check-floorplan-fault early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco layout place-report check-floorplan check-floorplan-fault early flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -66,7 +71,8 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-layout: $(RESULTS)/6_final.gds
+eco: $(ECO)/5_route.odb
+layout: $(FINAL)/6_final.gds
 
 $(STAMPS)/yosys: FORCE
 	$(call stamp,$(YOSYS_INPUTS))
@@ -88,6 +94,9 @@ $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(ORFS_LAYOUT))
+
+$(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(ORFS_LAYOUT))
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(ORFS_LAYOUT))
@@ -122,7 +131,11 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.gds: $(STAMPS)/finish
+$(ECO)/5_route.odb: $(STAMPS)/eco
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_RESULTS=$(abspath $(ECO)) \
+	  RUN_LOG_NAME_STEM=5_4_eco
+
+$(FINAL)/6_final.gds: $(STAMPS)/finish
 	$(ORFS_LAYOUT) do-finish
 	$(ORFS_LAYOUT) do-gds
 

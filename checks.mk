@@ -1,5 +1,5 @@
 CHECKS = build/checks
-CHECK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+CHECK_ODB ?= $(firstword $(wildcard $(FINAL)/6_final.odb) $(RESULTS)/3_place.odb)
 
 .PHONY: reset-xcheck reset-xcheck-fault vt-mix vt-mix-fault power power-fault
 
@@ -79,16 +79,16 @@ SCAN_CHAINS = $(REPORTS)/scan_chains.txt
 .PHONY: scan-flush scan-flush-fault clock-report signoff
 
 # insertion delay, spread and port registers of each clock on the final layout
-clock-report: $(RESULTS)/6_final.gds
+clock-report: $(FINAL)/6_final.gds
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
 
-scan-flush: $(RESULTS)/6_final.gds
-	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+scan-flush: $(FINAL)/6_final.gds
+	python3 scripts/scan_flush.py --netlist $(FINAL)/6_final.v --chains $(SCAN_CHAINS) \
 	  --work $(CHECKS)/scan_flush
 
 # the same flush with one chain connection open must fail, and not for want of a model
-scan-flush-fault: $(RESULTS)/6_final.gds
-	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+scan-flush-fault: $(FINAL)/6_final.gds
+	python3 scripts/scan_flush.py --netlist $(FINAL)/6_final.v --chains $(SCAN_CHAINS) \
 	  --work $(CHECKS)/scan_flush_fault --break-chain 7; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "scan flush failed on the open chain, as it must"; \
 	else echo "scan flush gave status $$status on an open chain"; exit 1; fi

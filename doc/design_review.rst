@@ -28,8 +28,9 @@ section Measured results.
        ``tile_tuser[19]`` at the pins, about 250 ps, with the flop beside
        them. No beat is taken early.
      - ``test=workload`` (``tile_rate`` 64.0 in B2), placement run P5
-       (``tile_tready`` path +67.0 ps). Sign-off timing with parasitics is
-       not done yet.
+       (``tile_tready`` path +67.0 ps), sign-off run S1 on the routed
+       layout with extracted parasitics (every ``tile_*`` path meets setup
+       and hold at each corner; the one setup miss is inside read-back).
    * - DR-2
      - serious
      - A cleared tile whose bound closes in its fourth group slot reaches the
@@ -105,8 +106,9 @@ section Measured results.
        The grid over the SRAMs is sized for the worst case of 7.4 mW per
        SRAM.
      - ``scripts/power_ratio.sh`` (run W1) with ``test=workload``,
-       ``test=quarter`` and ``test=idle``. Sign-off power and IR drop are
-       not done yet, because the design is not routed.
+       ``test=quarter`` and ``test=idle``, and sign-off run S1 on the routed
+       layout: the four SRAMs draw 9.9 mW of 28.5 mW on the workload, and
+       the static IR drop is 1.06% against the limit of 2%.
    * - DR-11
      - serious
      - The limit of 100,000 cells lets synthesis reach 150,000 against an

@@ -1037,13 +1037,20 @@ that gave each.
      - ``scripts/power_ratio.sh`` on the placed database of P5, TT, 0.7 V,
        25 C, with the activity of the testbench runs ``workload``,
        ``quarter`` and ``idle``
+   * - C2
+     - clock tree, global and detailed routing of P5 (``make cts``, ``make
+       grt``, ``make route``)
+   * - S1
+     - ``make signoff`` on the layout of C2: ``signoff run`` in full, the
+       scan flush and the power ratios on the final database
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
 clock tree, so its figures are estimates and clock-tree power is missing from
-them. The design has been placed but not yet routed, so the clock tree,
-routing, sign-off timing with parasitics, IR drop and the sign-off SRAM power
-are not measured yet.
+them. S1 measures the routed layout with extracted parasitics, and its power
+ratios use the final database with placement wire estimates. SRAM power rests
+on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
+it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1137,28 +1144,43 @@ are not measured yet.
      -
      - 1.87 / 0.85 / 0.52 mW
      - W1
-   * - clock tree: ``core_clk`` skew and insertion delay, port registers
-       against mean tree arrival
+   * - clock tree: ``core_clk`` insertion delay and skew (SS)
+     -
+     - 332 ps, 74 ps
+     - S1
+   * - port registers against the mean tree arrival
      - within 50 ps
-     - not measured yet, no clock tree
-     -
-   * - worst hold slack (FF)
-     - at least 0 ps
-     - not measured yet, needs the clock tree and hold repair
-     -
-   * - routing (overflow, DRC, antennas)
+     - 40 ps
+     - S1
+   * - clock-pin slew (TT)
+     - at most 60 ps
+     - 81.6 ps at 9 of 16,755 flops
+     - S1
+   * - routing (overflow, violations, antennas)
      - clean
-     - not measured yet, not routed
-     -
-   * - sign-off setup and hold slack with extracted parasitics
+     - no overflow, 0 violations, 0 antenna violations
+     - C2, S1
+   * - cells after routing, taps and SRAMs aside
+     - at most 100,000
+     - 97,556
+     - C2
+   * - setup slack, extracted (SS)
      - at least 0 ps
-     - not measured yet, not routed
-     -
+     - -3.8 ps at one read-back endpoint
+     - S1
+   * - hold slack, extracted (SS, FF)
+     - at least 0 ps
+     - -28.6 ps, -25.0 ps at 23 scan hops into synchronizers
+     - S1
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
-     - not measured yet, not routed
+     - 1.06% (7.4 mV)
+     - S1
+   * - total power on the workload, SRAMs included (TT, extracted)
      -
-   * - SRAM power from sign-off
-     -
-     - not measured yet, not routed
-     -
+     - 28.5 mW, of which SRAMs 9.9 mW and clock 6.6 mW
+     - S1
+   * - idle and quarter-rate power / full, final database
+     - at most 15% and 40%
+     - 17.2% and 38.6%
+     - S1

@@ -80,6 +80,36 @@ built tree with placement or global-route estimates.
      - 54.2% before the tree
      - about 97,600
      - ``c2_clock_tree.rst``
+   * - S1
+     - full sign-off of C2's layout
+     - -3.8 (extracted)
+     - -3.8
+     - -28.6 slow, -25.0 fast
+     - 0
+     - 0 (sampled, 56 of 280 windows)
+     - 59.8%
+     - 97,556
+     - ``s1_signoff.rst``
+   * - S2
+     - full sign-off of C2's layout, with the S1 fixes
+     - -3.8 (extracted)
+     - -3.8
+     - -28.6 slow, -25.0 fast
+     - 0
+     - 0 (sampled)
+     - 59.8%
+     - 97,556
+     - ``s1_signoff.rst``
+   * - E1
+     - timing ECO, stopped in detailed routing
+     - -3.8 before repair
+     - not reached
+     - -8.6 in the flow before repair
+     - not reached
+     - not reached
+     - not reached
+     - 100,178 after repair
+     - ``e1_eco.rst``
    * - B1
      - bench on RTL
      - 
@@ -92,7 +122,8 @@ built tree with placement or global-route estimates.
      - ``b1_read_back.rst``
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``placed.png`` is the placed database of P5, drawn by
+the specification). ``routed.png`` is the routed database of C2 without its power grid, and
+``placed.png`` the placed database of P5, both drawn by
 ``scripts/layout_picture.py``: the four SRAMs stand in the middle band, the
 level-1 pair west of the centre and the level-2 and level-3 pair east of it,
 each pair with its pin edges facing across a 24 um channel.

@@ -8,7 +8,7 @@ cfg.lef_files = [plat + f for f in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_
 cfg.read_lef_with_def = False
 wires = len(sys.argv) > 3 and sys.argv[3] == "wires"
 cfg.produce_routing = wires
-cfg.produce_special_routing = wires
+cfg.produce_special_routing = False
 cfg.produce_pins = False
 cfg.produce_labels = False
 cfg.produce_obstructions = True

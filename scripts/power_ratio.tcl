@@ -41,18 +41,9 @@ if {[string match *.odb $design]} {
   link_design coot_hzp
   set loads "pins only"
 }
-set spef [file rootname $design].spef
-if {[string match *.odb $design] && [file exists $spef]} {
-  set loads "extracted, [file tail $spef]"
-}
 read_sdc $::env(POWER_SDC)
 if {[string match *.odb $design]} {
-  if {[file exists $spef]} {
-    read_spef $spef
-    set_propagated_clock [all_clocks]
-  } else {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
 }
 
 set macro_insts [get_cells -filter "ref_name == fakeregfile_128x64" *]
