@@ -78,7 +78,7 @@
       "+test=partial",
       "+test=axi",
       "+test=control",
-      "+test=core_reset",
+      "+test=core_reset +busy_at_reset_end",
       "+test=ahb_reset",
       "+test=both_reset",
       "+test=random_reset +verilator+rand+reset+2"

@@ -950,12 +950,15 @@ handshake. Every reset below is followed by a job that is checked in full.
 Gate-level simulation repeats every run from three random starts and from all
 ones.
 
-With ``+busy_at_reset_end``, ``test=core_reset`` also checks that ``BUSY``
-reads 1 in the first read in which ``CORE_RESET`` reads 0 during a drain, and
-writes ``START`` together with ``FLUSHED`` in the next transfer, which must be
-rejected. The RTL fails this check (``BUSY`` reads 0 there for one fabric
-cycle in about a quarter of the resets), so it is not part of the sign-off
-runs while the fault stands.
+The sign-off run of ``test=core_reset`` adds ``+busy_at_reset_end``, which
+also checks that ``BUSY`` reads 1 in the first read in which ``CORE_RESET``
+reads 0 during a drain, and writes ``START`` together with ``FLUSHED`` in the
+next transfer, which must be rejected. The check found that ``BUSY`` read 0
+there for one fabric cycle in about a quarter of the resets, because
+``core_busy`` in ``hzp_job_ctrl`` was cleared by the core reset and rose
+again only a cycle after it, although the tracker drains through the reset.
+``core_busy`` now follows ``tracker_busy`` during the reset, and the check
+passes.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -223,7 +223,9 @@ module hzp_job_ctrl (
       job_error_order <= 1'b0;
       job_error_tlast <= 1'b0;
       job_error_axi <= 1'b0;
-      core_busy <= 1'b0;
+      // the tracker runs on through a core reset alone, so its drain keeps
+      // busy high across the reset's end
+      core_busy <= tracker_busy;
     end else begin
       core_busy <= job_active | job_start | tracker_busy;
       if (job_start) begin
