@@ -21,6 +21,10 @@ export CTS_LEAF_SPAN_UM = 40
 export CTS_LEAF_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 
 # global route
+# Repair on global-route estimates leaves slew 10% under the limit: in runs S3
+# and S6 the extracted slew of one buffered net came out 0.1 to 2.7 ps over
+# the 320 ps that repair had met exactly.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
