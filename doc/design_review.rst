@@ -3,7 +3,8 @@ Coot-HZP design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Rows DR-1 to DR-17 are their findings. Rows DR-18 to
-DR-23 are cases from a second review of the plan. Each row gives the failing
+DR-23 are cases from a second review of the plan. Rows DR-24 and DR-25 are
+changes made to the RTL after layout, each with the case that called for it. Each row gives the failing
 case, its severity, the fix taken into the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 ``test=`` argument. Runs S5, P5, B2 and W1 are those of the specification,
@@ -223,3 +224,27 @@ section Measured results.
      - Entry (k, r, c) is at base_k + 8 (r cols_k + c) with base_k 16-byte
        aligned, in the writer, the read-back unit and the model.
      - ``test=geometry`` and ``test=partial`` against the reference model
+   * - DR-24
+     - serious
+     - After a core reset alone, ``STATUS.BUSY`` read 0 for one fabric cycle
+       while ``DRAINING`` read 1, because ``core_busy`` was cleared by the
+       reset and rose a cycle after it. A ``START`` taken in that cycle would
+       be acknowledged with the drain still running.
+     - ``core_busy`` follows ``tracker_busy`` during the core reset, because
+       the tracker and its drain run on through a core reset alone.
+     - ``test=core_reset +busy_at_reset_end`` (found by it), ``test=random_reset``
+   * - DR-25
+     - moderate
+     - The control state of the level engine, the read-back unit, the writer
+       and the tracker's counters (about 450 flops) had no clock gate, so
+       their clock pins and leaf buffers switched in every cycle at idle.
+       Idle power was 18.4% of full load on the routed layout (run S3),
+       against 15%.
+     - Each unit's control state sits behind a gate whose enable is the OR of
+       the strobes that can change it (push, pop, reserve, request, response,
+       the pipeline's valid bits and its one-cycle pulses), with the domain
+       reset ORed in as for every gate. A register whose value can change
+       with every strobe low (a ready that rises after reset, a pulse that
+       falls) puts that state into the enable.
+     - all twelve bench runs, the four-state reset check, the idle power run
+       on the routed layout (run R1)

@@ -547,9 +547,16 @@ instances, one per pipeline stage or register bank of at least about eight
 flops: port registers, window, lane operand and sample registers, tree levels,
 accumulator, bound buffer, queues, merge registers, SRAM-side registers,
 scoreboard banks, FIFO storage, return buffers, AXI output registers, shadow
-and configuration registers. Only small control state machines stay ungated.
-``scan_en`` opens every gate in scan shift. The synthesized netlist has 326
-clock gates, and 96.71% of the placed flip-flops are behind one.
+and configuration registers. The control state of the release queues, stream
+buffers and merge pipelines, of the read-back unit, of the writer and the
+tracker's counters has gates of its own, enabled by the strobes that can
+change it (push, pop, reserve, request, response and the stage valid bits).
+A register that can change with every strobe low, such as a ready that rises
+after reset or a pulse that falls, puts its own state into the enable. The
+synchronizers, the AHB registers, the job control, the tile receiver's
+handshake, the AXI port handshake registers and a few single flops stay
+ungated. ``scan_en`` opens every gate in scan shift. The synthesized netlist
+has 361 clock gates.
 
 **Port registers.** The 512 data flops cannot take a gate enable from
 ``tile_tvalid``, which arrives 650 ps into the cycle. Their gate takes the

@@ -274,6 +274,7 @@ module hzp_axi_tracker (
   wire       writes_stale_zero;
   wire       beats_stale_zero;
   wire [2:0] read_beats;
+  wire       count_clock;
 
   assign read_beats = {1'b0, read_length} + 3'd1;
   assign writes_owed_next = writes_owed + {5'd0, write_take} - {5'd0, b_in_valid} - {5'd0, drop_pair};
@@ -281,7 +282,15 @@ module hzp_axi_tracker (
   assign writes_stale_zero = (writes_stale == 6'd0);
   assign beats_stale_zero = (beats_stale == 8'd0);
 
-  always @(posedge clock) begin
+  hzp_clock_gate u_count_gate (
+    .clock       (clock),
+    .enable      (write_take | read_take | b_in_valid | r_in_valid | reset),
+    .reset       (tracker_reset),
+    .test_enable (test_enable),
+    .gated_clock (count_clock)
+  );
+
+  always @(posedge count_clock) begin
     if (tracker_reset) begin
       writes_owed <= 6'd0;
       writes_stale <= 6'd0;

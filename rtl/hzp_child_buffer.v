@@ -23,12 +23,22 @@ module hzp_child_buffer #(
   wire        accept;
   wire [1:0]  count_next;
   wire        entry0_clock;
+  wire        control_clock;
 
   // ready is registered, so it only counts what has already arrived
   assign accept = in_valid & in_ready;
   assign count_next = count + {1'b0, accept} - {1'b0, out_pop};
 
-  always @(posedge clock) begin
+  // ready rises once after reset without a transfer, so ~in_ready opens the gate too
+  hzp_clock_gate u_control_gate (
+    .clock       (clock),
+    .enable      (accept | out_pop | ~in_ready),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  always @(posedge control_clock) begin
     if (reset) begin
       count <= 2'd0;
       write_index <= 1'b0;

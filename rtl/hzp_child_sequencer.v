@@ -44,7 +44,7 @@ module hzp_child_sequencer #(
   hzp_clock_gate u_state_gate (
     .clock       (clock),
     .enable      (start | advance),
-    .reset       (1'b0),
+    .reset       (reset),
     .test_enable (test_enable),
     .gated_clock (state_clock)
   );
@@ -71,7 +71,9 @@ module hzp_child_sequencer #(
     end
   end
 
-  always @(posedge clock) begin
+  // pending shares the gate and needs it open in reset, where the position
+  // may step as well (nothing reads it before the next start)
+  always @(posedge state_clock) begin
     if (reset) begin
       pending <= 1'b0;
     end else if (start) begin

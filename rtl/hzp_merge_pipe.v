@@ -73,6 +73,7 @@ module hzp_merge_pipe #(
   reg [SLOT_BITS-1:0] written_slot;
   reg [63:0]          written_data;
 
+  wire valid_clock;
   wire read_clock;
   wire fetch_clock;
   wire merge_clock;
@@ -105,7 +106,16 @@ module hzp_merge_pipe #(
   endgenerate
 
   // valids and memory enables
-  always @(posedge clock) begin
+  // a memory enable is only set together with lookup_valid or merged_valid
+  hzp_clock_gate u_valid_gate (
+    .clock       (clock),
+    .enable      (request_valid | lookup_valid | update_valid | merge_valid | merged_valid | written_valid),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (valid_clock)
+  );
+
+  always @(posedge valid_clock) begin
     if (reset) begin
       lookup_valid <= 1'b0;
       update_valid <= 1'b0;

@@ -68,6 +68,10 @@ module hzp_readback (
   reg  [LEVELS-1:0]   busy;
   reg  [4:0]          bursts_pending;
 
+  wire                requesting;
+  wire                credit_clock;
+  wire                control_clock;
+
   wire       writeback;
   wire [3:0] writeback_level;
   wire [2:0] writeback_phase;
@@ -112,7 +116,7 @@ module hzp_readback (
         end
       end
 
-      always @(posedge clock) begin
+      always @(posedge credit_clock) begin
         if (reset | job_start) begin
           free <= DEPTH;
         end else begin
@@ -156,12 +160,13 @@ module hzp_readback (
   wire grant;
 
   assign grant = grant_found & advance & ~bursts_pending[4];
+  assign requesting = |eligible;
 
   // stage g: granted level
   reg       g_valid;
   reg [3:0] g_level;
 
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset | job_start) begin
       g_valid <= 1'b0;
       last_grant <= 4'd0;
@@ -451,7 +456,18 @@ module hzp_readback (
     read_length <= s5_length;
   end
 
-  always @(posedge clock) begin
+  // grant state and valid bits
+  // requesting stands in for grant, which settles only after the round robin
+  hzp_clock_gate u_control_gate (
+    .clock       (clock),
+    .enable      (job_start | requesting | g_valid | s1_valid | s2_valid
+                  | s3_valid | s4_valid | s5_valid | read_valid),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  always @(posedge control_clock) begin
     if (reset | job_start) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
@@ -470,7 +486,7 @@ module hzp_readback (
   end
 
   // levels in the pipeline
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset | job_start) begin
       busy <= {LEVELS{1'b0}};
     end else begin
@@ -530,7 +546,17 @@ module hzp_readback (
   assign beat_entries = {3'd0, keep_low} + {3'd0, keep_high};
   assign burst_done = beat_valid & (head_left == beat_entries);
 
-  always @(posedge clock) begin
+  // free counts and burst tracking
+  // beat_valid stands in for burst_done, which waits on the head decode
+  hzp_clock_gate u_credit_gate (
+    .clock       (clock),
+    .enable      (job_start | requesting | s2_valid | beat_valid | (|popped)),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (credit_clock)
+  );
+
+  always @(posedge credit_clock) begin
     if (reset | job_start) begin
       descriptor_write <= 4'd0;
       descriptor_read <= 4'd0;
@@ -565,6 +591,7 @@ module hzp_readback (
         .clock        (clock),
         .reset        (reset | job_start),
         .test_enable  (test_enable),
+        .beat_valid   (beat_valid),
         .write_first  (write_first),
         .write_second (write_first & keep_low & keep_high),
         .first_data   (first_data),

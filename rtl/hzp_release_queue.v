@@ -36,6 +36,7 @@ module hzp_release_queue #(
   wire [INDEX_BITS:0] writer_pointer_next;
   wire [INDEX_BITS:0] follower_pointer_next;
   wire [INDEX_BITS:0] allocated_next;
+  wire                control_clock;
 
   // without a next level the second reader keeps pace with the writes
   assign follower_take = follower_enable ? follower_pop : follower_valid;
@@ -48,7 +49,16 @@ module hzp_release_queue #(
   assign allocated_next = allocated + {{INDEX_BITS{1'b0}}, reserve} - {{INDEX_BITS{1'b0}}, tail_advance};
 
   // pointers and reservation
-  always @(posedge clock) begin
+  // freed is a one-cycle pulse, so it holds the gate open to fall back
+  hzp_clock_gate u_control_gate (
+    .clock       (clock),
+    .enable      (clear | reserve | push | writer_pop | follower_take | tail_advance | freed),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  always @(posedge control_clock) begin
     if (reset | clear) begin
       write_pointer <= {(INDEX_BITS+1){1'b0}};
       writer_pointer <= {(INDEX_BITS+1){1'b0}};

@@ -5,6 +5,7 @@ module hzp_return_fifo #(
   input  wire        reset,
   input  wire        test_enable,
 
+  input  wire        beat_valid,
   input  wire        write_first,
   input  wire        write_second,
   input  wire [63:0] first_data,
@@ -23,10 +24,21 @@ module hzp_return_fifo #(
   wire [DEPTH-1:0]      valid_above;
   wire [DEPTH-1:0]      shifted;
   wire [64*DEPTH+63:0]  data;
+  wire                  valid_clock;
 
   assign popped = out_ready & valid[0];
   assign valid_above = {1'b0, valid[DEPTH-1:1]};
   assign data[64*DEPTH +: 64] = 64'd0;
+
+  // beat_valid covers both writes and keeps the gate off the late head
+  // decode behind them
+  hzp_clock_gate u_valid_gate (
+    .clock       (clock),
+    .enable      (beat_valid | popped),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (valid_clock)
+  );
 
   genvar slot;
   generate
@@ -77,7 +89,7 @@ module hzp_return_fifo #(
 
       assign data[64*slot +: 64] = entry;
 
-      always @(posedge clock) begin
+      always @(posedge valid_clock) begin
         if (reset) begin
           valid[slot] <= 1'b0;
         end else begin

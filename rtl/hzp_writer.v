@@ -161,7 +161,19 @@ module hzp_writer (
     d_last <= c_last;
   end
 
-  always @(posedge clock) begin
+  // control state
+  wire control_enable;
+  wire control_clock;
+
+  hzp_clock_gate u_control_gate (
+    .clock       (clock),
+    .enable      (control_enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  always @(posedge control_clock) begin
     if (reset) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
@@ -201,7 +213,7 @@ module hzp_writer (
     previous_half <= d_index[17:1];
   end
 
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset | job_start) begin
       previous_valid <= 1'b0;
     end else if (d_valid) begin
@@ -322,7 +334,12 @@ module hzp_writer (
   assign popped = {2'd0, issue_pair, issue & ~send_pair};
   assign allocated_next = allocated + {3'd0, accept} - popped;
 
-  always @(posedge clock) begin
+  // entry_ready rises by itself in the first cycle after reset, so its low
+  // state is part of the enable
+  assign control_enable = accept | a_valid | b_valid | c_valid | d_valid | issue | response_valid
+                          | transfer_error | axi_error | job_start | ~entry_ready;
+
+  always @(posedge control_clock) begin
     if (reset) begin
       data_pointer <= 3'd0;
       address_pointer <= 3'd0;
@@ -341,7 +358,7 @@ module hzp_writer (
   end
 
   // write responses
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset) begin
       outstanding <= 5'd0;
       history_write <= 4'd0;
@@ -367,7 +384,7 @@ module hzp_writer (
     pair_history[history_write] <= send_pair;
   end
 
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset | job_start) begin
       entries_acked <= 20'd0;
     end else if (response_valid) begin
@@ -375,7 +392,7 @@ module hzp_writer (
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge control_clock) begin
     if (reset) begin
       axi_error <= 1'b0;
     end else begin
