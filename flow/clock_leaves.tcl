@@ -1,9 +1,12 @@
 # wide clock leaves
 # A leaf net much wider than a cluster gives its far clock pins a slow edge,
 # because its wire, not its driver, sets the slew (81.6 ps at TT in run S2,
-# against 60, on leaves 60 to 88 um across). Each such leaf is cut in two
-# across its longer side, and each half gets a buffer of its own at its centre,
-# so every flop of the leaf keeps the same number of stages.
+# against 60, on leaves 60 to 88 um across). Each such leaf is cut across its
+# longer side until every part is within the limit, and each part gets a
+# buffer of its own at its centre, so every flop of the leaf keeps the same
+# number of stages. The few ungated flops left after gating are scattered, so
+# their leaves can need several cuts (one part still 103 um across after a
+# single cut in run R1a).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,11 +50,31 @@ foreach net [$block getNets] {
   }
 }
 
+proc leaf_span {group} {
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc leaf_parts {group limit} {
+  if { [llength $group] < 2 || [leaf_span $group] <= $limit } {
+    return [list $group]
+  }
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set group [lsort -integer -index $axis $group]
+  set middle [expr {[llength $group] / 2}]
+  concat [leaf_parts [lrange $group 0 [expr {$middle - 1}]] $limit] \
+    [leaf_parts [lrange $group $middle end] $limit]
+}
+
 set split 0
 foreach entry $wide {
   lassign $entry name width height
   set net [$block findNet $name]
-  set axis [expr {$width >= $height ? 1 : 2}]
   set located {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -60,18 +83,26 @@ foreach entry $wide {
     lassign [$iterm getAvgXY] found x y
     lappend located [list "[[$iterm getInst] getName]/CLK" $x $y]
   }
-  set located [lsort -integer -index $axis $located]
-  set middle [expr {[llength $located] / 2}]
-  set half 0
-  foreach group [list [lrange $located 0 [expr {$middle - 1}]] [lrange $located $middle end]] {
-    set pins [get_pins [lmap item $group {lindex $item 0}]]
+  set parts [leaf_parts $located $leaf_limit]
+  set part 0
+  foreach group $parts {
+    # One name at a time: a list of names loses the escapes of their brackets,
+    # so before run R1 the pins of bus registers stayed on the wide leaf.
+    set pins {}
+    foreach item $group {
+      set pin [get_pins -quiet [lindex $item 0]]
+      if { $pin eq "" } {
+        error "clock leaf $name: clock pin [lindex $item 0] not found"
+      }
+      lappend pins $pin
+    }
     set x [expr {double([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group] / $dbu}]
     set y [expr {double([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]) / [llength $group] / $dbu}]
     insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $leaf_buffer -location [list $x $y] \
-      -buffer_name leafsplit_${split}_$half -net_name leafsplit_net_${split}_$half
-    incr half
+      -buffer_name leafsplit_${split}_$part -net_name leafsplit_net_${split}_$part
+    incr part
   }
-  puts [format "clock leaf %s: %.1f um across, split in two" $name [expr {double($width + $height) / $dbu}]]
+  puts [format "clock leaf %s: %.1f um across, split in %d" $name [expr {double($width + $height) / $dbu}] [llength $parts]]
   incr split
 }
 puts "clock leaves: $split split"
