@@ -972,6 +972,8 @@ Mutant survivors
 
 The default mutant draw of sign-off left two survivors on the eleven runs of
 B2, one in the draw over all modules and one in the draw of control logic.
+The first is now caught, the second stands, and a third came with the RTL
+change described last.
 
 The level-5 sequencer's ``last`` flag stuck at 0 (drawn over all modules)
 lets the last child of a level-5 parent issue without a place reserved in the
@@ -998,6 +1000,19 @@ release per job. The tail pointer advances only past an entry that has been
 pushed and taken by both readers, so it stays at 0 or 1, and its bit 1 is 0
 whether or not the mutant forces it. The bit would become 1 only after two
 releases in one job, and the mutant would change the pointer only at a third.
+
+After the release queues gained their clock gate, the control draw of the
+same seed changed, and the CI run of that RTL (commit 0c32d3f) caught 18 of
+20 control mutants. Besides the level-9 bit above, bit 1 of the level-7
+queue's tail pointer, inverted at its flop output, survives. By reasoning,
+not traced in simulation: with the bit
+inverted the tail pointer never equals both read pointers for long, so it
+advances on its own and ``allocated`` counts down in most cycles. ``room``
+then drops only in the cycles in which ``allocated`` passes the full count,
+which stalls a level-7 release for a cycle but changes no written entry, and
+the bench checks entries and order, not the cycle of each level-7 write. No
+run kills this mutant. A check of ``room`` against the queue's true
+occupancy would, and is not written.
 The equivalence proof, which starts from zeros with every input free, does not
 close within its time limit, so the mutant stays a survivor that no test can
 catch.
