@@ -210,6 +210,17 @@ SRAMs where a run recorded it.
      - 14,948
      - 92,727
      - ``s6_threshold_eco.rst``
+   * - R1a
+     - release run with gated control state, stopped at global route
+     - +8.2 (placement), +23.8 after the tree's repair
+     - 0
+     - -0.5 fast at one SRAM pin after the tree's repair
+     - not reached
+     - not reached
+     - 54.0% placed
+     - not recorded
+     - 85,156 placed
+     - ``r1a_gated_tree.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
