@@ -67,11 +67,25 @@ for {set round 1} {$round <= 10} {incr round} {
       if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> cell threshold] } {
         continue
       }
-      if { [string match SDF* $cell] || [string match ICG* $cell] } {
+      if { [string match ICG* $cell] } {
         continue
       }
       if { [get_property $pin slack_max] < $setup_margin } {
         continue
+      }
+      # A scan hop between two flops has no data cell to move, so its
+      # launching flop moves, where its own inputs keep the setup margin too
+      # (run R1: one such hop at -0.5 ps at FF).
+      if { [string match SDF* $cell] } {
+        set inputs_slack 1e9
+        foreach input_pin [get_pins -of_objects [$pin instance]] {
+          if { [regexp {/(D|SI)$} [get_full_name $input_pin]] } {
+            set inputs_slack [expr {min($inputs_slack, [get_property $input_pin slack_max])}]
+          }
+        }
+        if { $inputs_slack < $setup_margin } {
+          continue
+        }
       }
       set slower [$db findMaster ${cell}_ASAP7_75t_[dict get {SL L L R} $threshold]]
       if { $slower == "NULL" } {
