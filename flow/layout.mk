@@ -31,5 +31,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# final stage
+# the threshold ECO moves the clock buffer of a port register that stands
+# later than this against its clock's mean arrival (limit 50 ps)
+export PORT_SKEW_TARGET_PS = 45
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

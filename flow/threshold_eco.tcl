@@ -168,6 +168,72 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# late port registers
+# A port register must stand within 50 ps of its clock's mean arrival at SS.
+# One that stands later than the target gets a faster threshold on the buffer
+# that drives its clock pin (run R1: m_axi_b at 50.08 ps).
+source [file join [file dirname [info script]] report_clock.tcl]
+set port_target [expr {$::env(PORT_SKEW_TARGET_PS) * 1e-12}]
+for {set round 1} {$round <= 3} {incr round} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set arrivals [dict create]
+  set means [dict create]
+  dict for {clock pins} $latencies {
+    set total 0.0
+    dict for {pin corners} $pins {
+      dict set arrivals [get_full_name $pin] [list $clock [dict get $corners slow]]
+      set total [expr {$total + [dict get $corners slow]}]
+    }
+    dict set means $clock [expr {$total / [dict size $pins]}]
+  }
+  set late {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [regexp {^(core_clk|fabric_clk|scan_en|scan_mode|core_rst_n|ahb_hresetn)$} $name] } {
+      continue
+    }
+    foreach clock_pin [::port_register_clock_pins $name] {
+      # database names escape the brackets that timing names leave bare
+      set key [string map {\\ {}} $clock_pin]
+      if { ![dict exists $arrivals $key] } {
+        continue
+      }
+      lassign [dict get $arrivals $key] clock arrival
+      if { $arrival - [dict get $means $clock] > $port_target } {
+        lappend late $clock_pin
+      }
+    }
+  }
+  set moved 0
+  foreach clock_pin [lsort -unique $late] {
+    set iterm [[ord::get_db_block] findITerm $clock_pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(BUF.*)_ASAP7_75t_(R|L)$} $master -> cell threshold] } {
+        continue
+      }
+      set faster [$db findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $threshold]]
+      if { $faster == "NULL" } {
+        continue
+      }
+      $inst swapMaster $faster
+      lappend swapped "[$inst getName] $master [$faster getName]"
+      incr moved
+    }
+  }
+  puts "port round $round: [llength [lsort -unique $late]] port registers later than $::env(PORT_SKEW_TARGET_PS) ps, $moved clock buffers moved"
+  if { $moved == 0 } {
+    break
+  }
+}
+
 foreach line $swapped {
   puts "moved $line"
 }
