@@ -32,8 +32,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # final stage
-# the threshold ECO moves the clock buffer of a port register that stands
-# later than this against its clock's mean arrival (limit 50 ps)
+# the threshold ECO moves the clock buffer of a register that stands later
+# than this against its clock's mean arrival (port registers: 50 ps)
 export PORT_SKEW_TARGET_PS = 45
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

@@ -40,9 +40,59 @@ proc worst {delay corners} {
 
 puts [format "hold before: %.1f ps, setup before: %.1f ps" [worst min $corners] [worst max slow]]
 
+set swapped {}
+
+# late registers
+# A port register must stand within 50 ps of its clock's mean arrival at SS.
+# Sign-off counts every register that a port reaches through logic, so each
+# register later than the target gets a faster threshold on the buffer that
+# drives its clock pin, ahead of the hold moves (run R1: the m_axi_b error
+# flop at 50.08 ps).
+set port_target [expr {$::env(PORT_SKEW_TARGET_PS) * 1e-12}]
+for {set round 1} {$round <= 3} {incr round} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set late {}
+  dict for {clock pins} $latencies {
+    set total 0.0
+    dict for {pin times} $pins {
+      set total [expr {$total + [dict get $times slow]}]
+    }
+    set mean [expr {$total / [dict size $pins]}]
+    dict for {pin times} $pins {
+      if { [dict get $times slow] - $mean > $port_target } {
+        lappend late $pin
+      }
+    }
+  }
+  set moved 0
+  set drivers {}
+  foreach pin $late {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF.*)_ASAP7_75t_(R|L)$} $master -> cell threshold] } {
+      continue
+    }
+    set faster [$db findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $threshold]]
+    if { $faster == "NULL" } {
+      continue
+    }
+    $inst swapMaster $faster
+    lappend swapped "[$inst getName] $master [$faster getName]"
+    incr moved
+  }
+  puts "late round $round: [llength $late] registers later than $::env(PORT_SKEW_TARGET_PS) ps, $moved clock buffers moved"
+  if { $moved == 0 } {
+    break
+  }
+}
+
 package require json
 set report $::env(OBJECTS_DIR)/threshold_eco.json
-set swapped {}
 for {set round 1} {$round <= 10} {incr round} {
   report_checks -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
     -slack_max [expr {$hold_target - 0.001}] -format json > $report
@@ -163,72 +213,6 @@ for {set round 1} {$round <= 3} {incr round} {
     incr moved
   }
   puts "slew round $round: [llength [lsort -unique $drivers]] drivers of slow edges, $moved cells moved"
-  if { $moved == 0 } {
-    break
-  }
-}
-
-# late port registers
-# A port register must stand within 50 ps of its clock's mean arrival at SS.
-# One that stands later than the target gets a faster threshold on the buffer
-# that drives its clock pin (run R1: m_axi_b at 50.08 ps).
-source [file join [file dirname [info script]] report_clock.tcl]
-set port_target [expr {$::env(PORT_SKEW_TARGET_PS) * 1e-12}]
-for {set round 1} {$round <= 3} {incr round} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set arrivals [dict create]
-  set means [dict create]
-  dict for {clock pins} $latencies {
-    set total 0.0
-    dict for {pin corners} $pins {
-      dict set arrivals [get_full_name $pin] [list $clock [dict get $corners slow]]
-      set total [expr {$total + [dict get $corners slow]}]
-    }
-    dict set means $clock [expr {$total / [dict size $pins]}]
-  }
-  set late {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if { [regexp {^(core_clk|fabric_clk|scan_en|scan_mode|core_rst_n|ahb_hresetn)$} $name] } {
-      continue
-    }
-    foreach clock_pin [::port_register_clock_pins $name] {
-      # database names escape the brackets that timing names leave bare
-      set key [string map {\\ {}} $clock_pin]
-      if { ![dict exists $arrivals $key] } {
-        continue
-      }
-      lassign [dict get $arrivals $key] clock arrival
-      if { $arrival - [dict get $means $clock] > $port_target } {
-        lappend late $clock_pin
-      }
-    }
-  }
-  set moved 0
-  foreach clock_pin [lsort -unique $late] {
-    set iterm [[ord::get_db_block] findITerm $clock_pin]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if { ![$driver isOutputSignal] } {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if { ![regexp {^(BUF.*)_ASAP7_75t_(R|L)$} $master -> cell threshold] } {
-        continue
-      }
-      set faster [$db findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $threshold]]
-      if { $faster == "NULL" } {
-        continue
-      }
-      $inst swapMaster $faster
-      lappend swapped "[$inst getName] $master [$faster getName]"
-      incr moved
-    }
-  }
-  puts "port round $round: [llength [lsort -unique $late]] port registers later than $::env(PORT_SKEW_TARGET_PS) ps, $moved clock buffers moved"
   if { $moved == 0 } {
     break
   }
