@@ -9,10 +9,11 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run S2, the routed layout of commit
-170c0c2, and each table that holds them names the run. The hand-off views
-and the integration trial are rebuilt from whatever layout the final run
-leaves, so these figures are to be read again from that run. The sign-off
+Measured figures below come from run R1, the release run from a clean
+checkout of commit 0f6693b, and each table that holds them names the run.
+The hand-off views and the integration trial are rebuilt from whatever
+layout the final run leaves, so these figures are to be read again from a
+later run. The sign-off
 state of the block is given in the specification, section Measured results.
 
 Macro
@@ -138,10 +139,10 @@ stop at the keep-out. The block's own M8 and M9 straps use the same pitch
 and cut arrays.
 
 The static drop inside the block, from ideal supplies at its M9 pins down to
-the M1 rails, is 7.4 mV or 1.06% of 0.7 V at 28.5 mW on the testbench's
-workload at TT, about 41 mA per rail (run S2). The specification allows the
+the M1 rails, is 7.1 mV or 1.01% of 0.7 V at 27.8 mW on the testbench's
+workload at TT, about 40 mA per rail (run R1). The specification allows the
 block 2% (14 mV). The partition's grid must deliver the M9 pins within the
-chip's drop budget less these 7.4 mV.
+chip's drop budget less these 7.1 mV.
 
 Clocks
 ------
@@ -173,7 +174,7 @@ registers from the clock pin, midway between the early and the late arrival
 under the 5% derate, and the clock tree paths that the Liberty models carry
 for the rising edge, which have no derate.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run S2)
+.. list-table:: Insertion delay from the clock pin, in ps (run R1)
    :header-rows: 1
    :widths: 16 10 16 16 16 26
 
@@ -185,42 +186,42 @@ for the rising edge, which have no derate.
      - Model min / max
    * - ``core_clk``
      - SS
-     - 332.4
-     - 291.9
-     - 366.3
-     - 253.9 / 336.6
+     - 352.6
+     - 309.7
+     - 402.7
+     - 271.7 / 372.4
    * - ``core_clk``
      - TT
-     - 246.3
-     - 216.5
-     - 274.6
-     - 194.5 / 261.2
+     - 261.7
+     - 229.9
+     - 300.4
+     - 207.6 / 285.5
    * - ``core_clk``
      - FF
-     - 197.9
-     - 174.1
-     - 226.1
-     - 159.7 / 218.2
+     - 210.5
+     - 185.1
+     - 243.4
+     - 170.3 / 235.3
    * - ``fabric_clk``
      - SS
-     - 170.2
-     - 159.7
-     - 178.2
-     - 142.6 / 167.7
+     - 171.4
+     - 162.1
+     - 183.1
+     - 142.9 / 172.5
    * - ``fabric_clk``
      - TT
-     - 125.4
-     - 118.5
-     - 131.8
-     - 107.1 / 124.9
+     - 126.3
+     - 119.2
+     - 137.0
+     - 106.6 / 130.2
    * - ``fabric_clk``
      - FF
-     - 100.0
+     - 100.7
      - 95.0
-     - 105.6
-     - 86.4 / 100.8
+     - 111.3
+     - 86.1 / 106.8
 
-The 16,244 ``core_clk`` registers (SRAM clock pins aside) and 511
+The 16,247 ``core_clk`` registers (SRAM clock pins aside) and 511
 ``fabric_clk`` registers are counted. ``build/views/coot_hzp_clocks.txt``
 holds these figures for both modes and the register that each budget counts
 from.
@@ -280,7 +281,7 @@ the mean arrival and no derate. The flat slacks come from the final netlist
 with its parasitics and the hand-off constraints, with the 5% derate and the
 driving cell, as sign-off times it.
 
-.. list-table:: Port budgets and their use, in ps (run S2)
+.. list-table:: Port budgets and their use, in ps (run R1)
    :header-rows: 1
    :widths: 22 10 10 10 24 24
 
@@ -293,45 +294,45 @@ driving cell, as sign-off times it.
    * - ``tile_*`` inputs
      - 650
      - 350
-     - 306
-     - 43.6 / 6.6
-     - 39.0 / 6.4
+     - 294
+     - 56.1 / 20.1
+     - 50.9 / 14.6
    * - ``tile_tready``
      - 650
      - 350
-     - 236
-     - 113.9 / 57.0
-     - 103.0 / 108.0
+     - 242
+     - 108.5 / 51.6
+     - 104.3 / 110.7
    * - ``m_axi_*`` inputs
      - 450
      - 550
-     - 448
-     - 102.2 / 86.8
-     - 32.9 / -4.3
+     - 481
+     - 68.7 / 47.9
+     - 56.3 / 16.1
    * - ``m_axi_*`` outputs
      - 450
      - 550
-     - 207
-     - 342.6 / 288.1
-     - 6.8 / 19.2
+     - 257
+     - 292.6 / 231.9
+     - 8.9 / 21.6
    * - ``ahb_*`` inputs
      - 2000
      - 2000
-     - 795
-     - 1204.9 / 724.0
-     - 21.5 / 4.6
+     - 822
+     - 1178.1 / 720.4
+     - 23.8 / 6.0
    * - ``ahb_*`` outputs, ``irq_done``
      - 2000
      - 2000
-     - 237
-     - 1763.5 / 1728.4
-     - 31.9 / 39.5
+     - 253
+     - 1747.0 / 1711.1
+     - 30.5 / 38.5
 
 The tightest setup path at a port is ``tile_tvalid`` into the ``tile_tready``
 flop. The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
-synchronizer against its 3 ns bound. The flat hold miss on the AXI inputs is
-``m_axi_arready`` into ``m_axi_arvalid_reg`` at FF, by 4.3 ps. It is one of
-the 23 hold misses that sign-off reports at FF in run S2.
+synchronizer against its 3 ns bound. Every port meets its budget flat and in
+the models in run R1. The one hold miss of R1 (0.5 ps at FF, a scan hop
+inside the level engine) lies inside the block and touches no port.
 
 Scan
 ----
@@ -349,7 +350,7 @@ synchronizer. Every port has a budget of 3 ns in shift, counted as in
 function from the mean clock arrival. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
 
-.. list-table:: Scan ports in shift, in ps (run S2, flat)
+.. list-table:: Scan ports in shift, in ps (run R1, flat)
    :header-rows: 1
    :widths: 30 14 14 21 21
 
@@ -361,13 +362,13 @@ constant in each mode and are not timed.
    * - ``scan_in``
      - 3000
      - 7000
-     - 6745.8
-     - 4.4
+     - 6711.8
+     - 13.9
    * - ``scan_out``
      - 3000
      - 7000
-     - 6625.6
-     - 32.2
+     - 6632.5
+     - 42.1
 
 Software
 --------
@@ -574,7 +575,7 @@ These figures rest on estimates and must be read as such.
 
 * Every timing figure through an SRAM, because its view is typical only.
 * SRAM power (its Liberty energy and 2 mW per SRAM), so the block's power
-  and the 7.4 mV drop inside the block.
+  and the 7.1 mV drop inside the block.
 * The models' clock tree paths, which are nominal, without derate.
 * The hold of the block's outputs in the FF model, which comes from the
   latest arrival at FF.
@@ -612,7 +613,7 @@ not route to the signal pins. ``make integration-trial-fault`` must see the
 trial fail on an abstract with ``tile_tvalid`` half a track off and on an SS
 model without ``tile_tvalid``.
 
-.. list-table:: Flat timing of the views against sign-off, in ps (run S2)
+.. list-table:: Flat timing of the views against sign-off, in ps (run R1)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -622,26 +623,26 @@ model without ``tile_tvalid``.
      - Setup at FF
      - Hold at FF
    * - ``func``, views
-     - -3.8
-     - -28.6
-     - 155.3
-     - -25.0
+     - 12.5
+     - 10.2
+     - 162.0
+     - -0.5
    * - ``func``, sign-off
-     - -3.8
-     - -28.6
-     - 155.3
-     - -25.0
+     - 12.5
+     - 10.2
+     - 162.0
+     - -0.5
    * - ``scan_shift``, views
-     - 6081.8
-     - -28.6
-     - 6448.9
-     - -25.0
+     - 6051.4
+     - 10.2
+     - 6390.3
+     - -0.5
    * - ``scan_shift``, sign-off
-     - 6081.8
-     - -28.6
-     - 6448.9
-     - -25.0
+     - 6051.5
+     - 10.2
+     - 6390.3
+     - -0.5
 
-On run S2 every model check and every budget passed, and all eight figures
-agreed to within 0.1 ps. The negative figures are sign-off's open misses of
-run S2.
+On run R1 every model check and every budget passed, and all eight figures
+agreed to within 0.1 ps. The negative hold figure at FF is sign-off's open
+miss of run R1.

@@ -72,14 +72,15 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run S3 misses the idle limit by 3.4 points and meets the quarter-rate limit
-by 0.6 points. On the S2 layout, with its dummy loads and more hold buffers,
-the ratios were 18.6% and 39.6% with extracted wires, and 17.2% and 38.6%
-with placement wire estimates. Every pin of
-the netlist carries simulated activity in all three runs, and the windows on
-the netlist match those of the RTL.
+Run R1 meets the idle limit by 0.9 points and the quarter-rate limit by 3.4
+points. Before the control state of the level engine, the read-back unit,
+the writer and the tracker's counters had gates of their own, run S3 gave
+18.4% and 39.4% on the same measurement, and the S2 layout, with its dummy
+loads and more hold buffers, 18.6% and 39.6%. Every pin of the netlist
+carries simulated activity in all three runs, and the windows on the netlist
+match those of the RTL.
 
-.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run S3)
+.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -88,31 +89,31 @@ the netlist match those of the RTL.
      - Quarter rate
      - Idle
    * - clock tree
-     - 6.165
-     - 3.525
-     - 2.566
+     - 6.161
+     - 3.332
+     - 2.270
    * - sequential
-     - 6.492
-     - 2.217
-     - 0.717
+     - 6.089
+     - 1.735
+     - 0.178
    * - combinational
-     - 5.673
-     - 1.485
-     - 0.088
+     - 5.735
+     - 1.507
+     - 0.094
    * - standard cells
-     - **18.330**
-     - **7.227**
-     - **3.371**
+     - **17.985**
+     - **6.574**
+     - **2.543**
    * - of which leakage
-     - 0.136
-     - 0.139
-     - 0.153
+     - 0.143
+     - 0.146
+     - 0.160
    * - SRAM, four macros (estimate)
      - 1.871
      - 0.852
      - 0.516
 
-.. list-table:: Standard-cell power ratios (run S3)
+.. list-table:: Standard-cell power ratios (run R1)
    :header-rows: 1
    :widths: 26 14 16 22 22
 
@@ -122,17 +123,17 @@ the netlist match those of the RTL.
      - Margin
      - Every-cycle power to remove (mW)
    * - idle / full rate
-     - 18.4%
+     - 14.1%
      - at most 15%
-     - missed by 3.4 points
-     - 0.732
+     - 0.9 points
+     - none
    * - quarter rate / full rate
-     - 39.4%
+     - 36.6%
      - at most 40%
-     - 0.6 points
+     - 3.4 points
      - none
 
-.. list-table:: Simulation windows and annotation (run S3)
+.. list-table:: Simulation windows and annotation (run R1)
    :header-rows: 1
    :widths: 20 20 14 20 26
 
@@ -145,23 +146,23 @@ the netlist match those of the RTL.
      - 711.5 to 3783.5
      - 3072.0
      - 711.5 to 3783.5
-     - 341,069 of 341,069 (100.00%)
+     - 342,361 of 342,361 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
      - 703.5 to 3775.5
-     - 341,069 of 341,069 (100.00%)
+     - 342,361 of 342,361 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
      - 238.0 to 2238.0
-     - 341,069 of 341,069 (100.00%)
+     - 342,361 of 342,361 (100.00%)
 
 Idle power
 ----------
 
-At idle the clock tree takes 76% of the standard-cell power of run S3 and
-the clock pins of the ungated flip-flops take another 20%. The combinational
+At idle the clock tree takes 89% of the standard-cell power of run R1 and
+the clock pins of the ungated flip-flops take another 5%. The combinational
 logic only leaks. The table below splits the clock tree by position. The
 trunk runs from the clock ports down to the clock gates, and the leaf buffers
 of the ungated flip-flops branch off it to reach the flip-flops that no gate
@@ -169,7 +170,7 @@ serves. Neither has a gate above it, so both toggle in every cycle and draw
 the same power in all three runs. Behind a closed gate the whole subtree is
 still, and the gates and the buffers behind them draw little at idle.
 
-.. list-table:: Clock tree by position, in mW (run S3)
+.. list-table:: Clock tree by position, in mW (run R1)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -180,29 +181,29 @@ still, and the gates and the buffers behind them draw little at idle.
      - Idle
      - Share of idle
    * - root and trunk, above the gates
-     - 156
-     - 1.565
-     - 1.565
-     - 1.565
-     - 46.4%
+     - 177
+     - 1.757
+     - 1.757
+     - 1.757
+     - 69.1%
    * - clock gates
-     - 326
-     - 0.224
-     - 0.154
-     - 0.115
-     - 3.4%
+     - 361
+     - 0.244
+     - 0.170
+     - 0.128
+     - 5.0%
    * - buffers behind the gates
-     - 2,179
-     - 3.506
-     - 0.935
-     - 0.015
-     - 0.4%
+     - 2,339
+     - 3.791
+     - 1.037
+     - 0.016
+     - 0.6%
    * - leaf buffers of ungated flops
-     - 96
-     - 0.871
-     - 0.871
-     - 0.871
-     - 25.8%
+     - 47
+     - 0.369
+     - 0.369
+     - 0.369
+     - 14.5%
    * - dummy loads
      - 0
      - 0.000
@@ -210,26 +211,27 @@ still, and the gates and the buffers behind them draw little at idle.
      - 0.000
      - 0.0%
    * - clock tree
-     - 2,757
-     - 6.165
-     - 3.525
-     - 2.566
-     - 76.1%
+     - 2,924
+     - 6.161
+     - 3.332
+     - 2.270
+     - 89.3%
    * - ungated flops (sequential)
-     - 552
-     - 0.739
-     - 0.686
-     - 0.671
-     - 19.9%
+     - 130
+     - 0.163
+     - 0.144
+     - 0.131
+     - 5.1%
 
-The trunk is the largest single part, but it is not the whole cause. In run
-S3 the trunk (1.57 mW, 156 cells, among them the delay buffers that hold the
-ungated register tree back to the gated branches), the leaf buffers of the
-ungated flip-flops (0.87 mW) and the ungated flip-flops themselves
-(0.67 mW) make up 3.11 mW of the 3.37 mW at idle. The ungated flip-flops are
-spread over the die, and their 96 leaf buffers serve fewer than six
-flip-flops each. Removing the 1,427 dummy loads of S2 changed little, since
-most of them sat behind gates (0.06 mW at idle in S2).
+In run S3 the 552 ungated flip-flops (0.67 mW) and their 96 leaf buffers
+(0.87 mW) drew 1.54 mW at idle, almost half of the 3.37 mW. Gating the
+control state of the level engine, the read-back unit, the writer and the
+tracker's counters (35 gates, DR-25) leaves 130 ungated flip-flops in R1,
+which draw 0.13 mW with their 47 leaf buffers at 0.37 mW. The trunk grew
+from 1.57 to 1.76 mW (156 to 177 cells), because it now reaches 361 gates
+and the ungated flip-flops that remain are scattered, and it is now the
+largest part of idle power. Idle power fell from 3.37 to 2.54 mW while full
+rate changed little (18.33 to 17.99 mW).
 
 Power that toggles in every cycle is part of the full-rate power as well, so
 removing an amount x of it changes the idle ratio from I/F to (I - x)/(F - x),
@@ -246,22 +248,22 @@ shift. A flip-flop counts as gated when the walk from its clock port through
 buffers and inverters passes a gate before it reaches the flip-flop's clock
 pin (``scripts/vt_mix.tcl``).
 
-.. list-table:: Flip-flops behind a clock gate (run S3)
+.. list-table:: Flip-flops behind a clock gate (run R1)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - flip-flops
-     - 16,749
+     - 16,758
    * - reached from a clock port
-     - 16,749
+     - 16,758
    * - behind a clock gate
-     - 16,197 (96.70%, at least 90%)
+     - 16,628 (99.22%, at least 90%)
    * - ungated
-     - 552
+     - 130
 
-.. list-table:: Ungated flip-flops by block (run S3)
+.. list-table:: Ungated flip-flops by block (run R1)
    :header-rows: 1
    :widths: 12 18 8 62
 
@@ -275,8 +277,8 @@ pin (``scripts/vt_mix.tcl``).
      - ``u_lane.operand_valid (16)``
    * - ``core_clk``
      - ``u_axi_tracker``
-     - 40
-     - ``aw_skid_valid``, ``b_in_error``, ``b_in_valid``, ``beats_owed[*] (8)``, ``beats_stale[*] (8)``, ``drain``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_bready``, ``m_axi_wvalid``, ``r_in_valid``, ``reset_previous``, ``tracker_busy``, ``w_skid_valid``, ``writes_owed[*] (6)``, ``writes_stale[*] (6)``
+     - 12
+     - ``aw_skid_valid``, ``b_in_error``, ``b_in_valid``, ``drain``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_bready``, ``m_axi_wvalid``, ``r_in_valid``, ``reset_previous``, ``tracker_busy``, ``w_skid_valid``
    * - ``core_clk``
      - ``u_cfg_cdc``
      - 16
@@ -287,12 +289,8 @@ pin (``scripts/vt_mix.tcl``).
      - ``core_busy``, ``counting``, ``expected_ready``, ``geometry_start``, ``job_active``, ``job_done``, ``job_error_axi``, ``job_error_order``, ``job_error_tlast``, ``load_done``
    * - ``core_clk``
      - ``u_level_engine``
-     - 217
-     - ``entry_valid``, ``g_queue[*].u_queue.allocated[*] (20)``, ``g_queue[*].u_queue.follower_pointer[*] (24)``, ``g_queue[*].u_queue.follower_valid (10)``, ``g_queue[*].u_queue.freed``, ``g_queue[*].u_queue.room (9)``, ``g_queue[*].u_queue.tail_pointer[*] (24)``, ``g_queue[*].u_queue.write_pointer[*] (24)``, ``g_queue[*].u_queue.writer_pointer[*] (24)``, ``g_queue[*].u_queue.writer_valid (10)``, ``g_stream[*].u_hold.count[*] (18)``, ``g_stream[*].u_hold.in_ready (9)``, ``g_stream[*].u_hold.out_valid (9)``, ``g_stream[*].u_hold.read_index``, ``g_stream[*].u_hold.write_index``, ``g_stream[*].u_sequencer.pending (9)``, ``u_l1_pipe.lookup_valid``, ``u_l1_pipe.merge_valid``, ``u_l1_pipe.merged_valid``, ``u_l1_pipe.read_enable[*] (2)``, ``u_l1_pipe.update_valid``, ``u_l1_pipe.write_enable[*] (2)``, ``u_l1_pipe.written_valid``, ``u_l2_pipe.lookup_valid``, ``u_l2_pipe.merge_valid``, ``u_l2_pipe.merged_valid``, ``u_l2_pipe.read_enable``, ``u_l2_pipe.update_valid``, ``u_l2_pipe.write_enable``, ``u_l2_pipe.written_valid``, ``u_l3up_pipe.lookup_valid``, ``u_l3up_pipe.merge_valid``, ``u_l3up_pipe.merged_valid``, ``u_l3up_pipe.read_enable``, ``u_l3up_pipe.update_valid``, ``u_l3up_pipe.write_enable``, ``u_l3up_pipe.written_valid``
-   * - ``core_clk``
-     - ``u_readback``
-     - 121
-     - ``bursts_pending[*] (5)``, ``busy[*] (9)``, ``descriptor_read[*] (4)``, ``descriptor_write[*] (4)``, ``free_flat[*] (36)``, ``g_level[*] (4)``, ``g_return[*].u_fifo.out_valid (9)``, ``g_return[*].u_fifo.valid[*] (31)``, ``g_valid``, ``last_grant[*] (8)``, ``read_valid``, ``s1_valid``, ``s2_valid``, ``s3_valid``, ``s4_valid``, ``s5_valid``, ``taken[*] (4)``
+     - 1
+     - ``entry_valid``
    * - ``core_clk``
      - ``u_reset_sync``
      - 2
@@ -305,10 +303,6 @@ pin (``scripts/vt_mix.tcl``).
      - ``u_tree``
      - 14
      - ``accumulator_open``, ``bound_valid``, ``gen_level[*].u_level_gate.enable (4)``, ``root_last``, ``root_valid``, ``stage_last[*] (5)``, ``stage_valid[*]``
-   * - ``core_clk``
-     - ``u_writer``
-     - 57
-     - ``a_valid``, ``address_pointer[*] (3)``, ``allocated[*] (4)``, ``axi_error``, ``b_valid``, ``c_valid``, ``completed[*] (4)``, ``d_valid``, ``data_pointer[*] (3)``, ``entries_acked[*] (20)``, ``entry_ready``, ``history_read[*] (4)``, ``history_write[*] (4)``, ``outstanding[*] (5)``, ``previous_valid``, ``read_pointer[*] (3)``
    * - ``fabric_clk``
      - ``u_ahb_regs``
      - 25
@@ -318,20 +312,19 @@ pin (``scripts/vt_mix.tcl``).
      - 12
      - ``core_busy_synced``, ``core_draining_synced``, ``core_rst_n_synced``, ``done_request_synced``, ``flushed_acknowledge_synced``, ``start_acknowledge_synced``, ``u_busy_sync.stage1``, ``u_core_reset_sync.stage1``, ``u_done_request_sync.stage1``, ``u_draining_sync.stage1``, ``u_flushed_acknowledge_sync.stage1``, ``u_start_acknowledge_sync.stage1``
 
-Every ungated flip-flop is small control state, which the specification
-leaves ungated, or a register that must be clocked in every cycle:
+Every ungated flip-flop is a synchronizer, part of a handshake or a single
+flip-flop set by an event:
 
 * The synchronizers of ``u_cfg_cdc`` and ``u_reset_sync`` (``stage1``,
   ``*_synced``) sample their input at every edge. A gate would hold a stale
   value and put a gate delay into the synchronizer.
-* The valid, ready and enable bits of the ports and pipelines (``*_valid``,
-  ``operand_valid``, ``in_ready``, ``m_axi_*valid``, ``read_enable``,
-  ``write_enable``) follow their inputs in every cycle, and several of them
-  are the enables of the gates behind them.
-* The pointers, counts and occupancy masks of the queues (the release queues
-  and stream buffers of ``u_level_engine``, the return FIFOs and free list of
-  ``u_readback``, the slot counts of ``u_writer`` and ``u_axi_tracker``)
-  change on a push, a pop or a response in any cycle.
+* The valid, ready and enable bits of the ports, the lanes and the tree
+  (``*_valid``, ``operand_valid``, ``m_axi_*valid``, ``tile_tready``, the
+  level gates' enables) follow their inputs in every cycle, and several of
+  them are the enables of the gates behind them.
+* The tile receiver's sequencing state (``step``, ``credits``,
+  ``beat_count``) and the job control's flags change on events of the port
+  and of the job, and each group is under eight flip-flops.
 * The AHB response and address-phase registers of ``u_ahb_regs`` follow the
   bus handshake, which can change in any fabric cycle, and the status, error
   and interrupt bits of ``u_ahb_regs`` and ``u_job_ctrl`` are single
@@ -345,7 +338,7 @@ moves cells to RVT where slack allows and to SLVT where a path needs it.
 ``scripts/vt_mix.tcl`` counts every standard cell, with taps, fillers, decaps
 and the SRAMs left out.
 
-.. list-table:: Threshold mix of the standard cells (run S3)
+.. list-table:: Threshold mix of the standard cells (run R1)
    :header-rows: 1
    :widths: 14 14 14 18 14 26
 
@@ -356,27 +349,27 @@ and the SRAMs left out.
      - Share
      - Limit
    * - LVT
-     - 87,266
-     - 94.11%
-     - 13,225.4
-     - 96.38%
+     - 87,186
+     - 93.43%
+     - 13,242.8
+     - 95.93%
      -
    * - RVT
-     - 5,279
-     - 5.69%
-     - 476.8
-     - 3.47%
+     - 5,694
+     - 6.10%
+     - 507.9
+     - 3.68%
      -
    * - SLVT
-     - 182
-     - 0.20%
-     - 20.7
-     - 0.15%
+     - 440
+     - 0.47%
+     - 53.8
+     - 0.39%
      - at most 25% of cells
    * - all
-     - 92,727
+     - 93,320
      -
-     - 13,722.8
+     - 13,804.5
      -
      -
 Figures and runs
@@ -389,12 +382,11 @@ on the database that ``make power`` measured. The RTL windows come from the
 ``report.json`` of the sign-off command, when it is given::
 
    make power
-   python3 scripts/power_figures.py --run S3 --report <report.json of the run>
+   python3 scripts/power_figures.py --run R1 --report <report.json of the run>
 
-Run S3 is ``make signoff`` on the routed layout of run C3 (commit e4ed746 for
-the flow, RTL and testbench). Its power figures come from ``make power`` on
-that database. The final threshold ECO after S3 moved 52 cells between
-thresholds and was not measured again.
+Run R1 is the release run, ``make signoff`` from a clean checkout of commit
+0f6693b. Its power figures come from ``make power`` on its final database,
+after the final threshold ECO.
 
 Only TT is measured. The simulation has no delays, so glitches are not
 simulated and combinational power is a lower bound. Scan shift is not

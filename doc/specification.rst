@@ -1344,6 +1344,10 @@ that gave each.
    * - S6
      - ``signoff run --only lvs,drc,slack,electrical,clocks,equiv`` on C3
        after the final stage's threshold ECO
+   * - R1
+     - the release run: ``make signoff`` from a clean checkout, with the
+       control state gated, every clock leaf within 40 um and the power
+       ratios on the routed database and its extracted parasitics
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
@@ -1351,10 +1355,9 @@ clock tree, so its figures are estimates and clock-tree power is missing from
 them. S1 measures the routed layout with extracted parasitics, and its power
 ratios use the final database with placement wire estimates. SRAM power rests
 on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
-it is an estimate. S3 and S6 replace S1's layout figures: S3 judges the layout of
-C3 in full, with its power ratios on the routed database and its extracted
-parasitics, and S6 repeats the timing, electrical and LVS checks after the
-final threshold ECO.
+it is an estimate. R1 replaces the layout figures of S1, S3 and S6: it
+judges the release layout in full, with its power ratios on the routed
+database and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1378,8 +1381,8 @@ final threshold ECO.
      - S5, P5
    * - gated flip-flops
      - at least 90%
-     - 96.71%
-     - P5
+     - 99.22% (130 ungated)
+     - R1
    * - utilization
      - 54%
      - 54.2%
@@ -1427,11 +1430,11 @@ final threshold ECO.
    * - line and branch coverage
      -
      - 99.79%, 99.46%
-     - S3
+     - R1
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
-     - 30 of 30, 19 of 20
-     - S3
+     - 30 of 30, 18 of 20
+     - R1
    * - standard-cell power, full rate (TT)
      -
      - 11.861 mW
@@ -1450,53 +1453,53 @@ final threshold ECO.
      - W1
    * - clock tree: ``core_clk`` insertion delay and skew (SS)
      -
-     - 343 ps, 80 ps
-     - S3
+     - 353 ps, 93 ps
+     - R1
    * - port registers against the mean tree arrival
      - within 50 ps
-     - 42.5 ps (``port_tlast_reg``)
-     - S3
+     - **50.08 ps** (``u_axi_tracker.b_in_error_reg``, an ``m_axi_b`` register; miss)
+     - R1
    * - clock-pin slew (TT)
      - at most 60 ps
-     - 49.1 ps
-     - S3
-   * - routing (overflow, violations, antennas)
+     - 46.6 ps
+     - R1
+   * - routing (overflow, violations)
      - clean
-     - no overflow, 0 violations, 0 antenna violations
-     - C3, S3
+     - no overflow, 0 violations
+     - R1
    * - placed cells, taps and SRAMs aside, after routing
      - at most 100,000
-     - 92,727
-     - S3
+     - 93,320
+     - R1
    * - cell and SRAM area, utilization
      - 54% at the freeze
-     - 14,948 um2, 58.0%
-     - C3
+     - 13,804 um2 of cells and 1,124 um2 of SRAMs, 58.3%
+     - R1
    * - setup slack, extracted (SS)
      - at least 0 ps
-     - +18.3 ps (read-back slot gates +27.7 ps)
-     - S6
+     - +12.5 ps (``descriptor_read`` into a read-back slot gate)
+     - R1
    * - hold slack, extracted (SS, FF)
      - at least 0 ps
-     - +15.8 ps, +2.1 ps
-     - S6
+     - +10.2 ps, **-0.5 ps** (one scan hop in the level engine; miss)
+     - R1
    * - slew at every pin (SS, TT, FF)
      - at most 0.32 ns
-     - 0.3201 ns at 3 pins at FF, within at SS and TT
-     - S6
+     - within at every corner
+     - R1
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
-     - 0.99% (6.9 mV)
-     - S3
+     - 1.01% (7.1 mV)
+     - R1
    * - total power on the workload, SRAMs included (TT, extracted)
      -
-     - 28.2 mW
-     - S3
+     - 27.8 mW
+     - R1
    * - idle and quarter-rate standard-cell power / full (TT, extracted)
      - at most 15% and 40%
-     - 18.4% and 39.4%
-     - S3
+     - 14.1% and 36.6%
+     - R1
    * - threshold mix, cells
      - SLVT at most 25%
-     - LVT 94.11%, RVT 5.69%, SLVT 0.20%
-     - S3
+     - LVT 93.43%, RVT 6.10%, SLVT 0.47%
+     - R1

@@ -221,11 +221,22 @@ SRAMs where a run recorded it.
      - not recorded
      - 85,156 placed
      - ``r1a_gated_tree.rst``
+   * - R1
+     - release run: layout and full sign-off from a clean checkout
+     - +12.5 (extracted)
+     - 0
+     - +10.2 slow, -0.5 fast (1 endpoint)
+     - 0
+     - 0
+     - 58.3%
+     - 14,928
+     - 93,320
+     - ``r1_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``floorplan.png`` is the final database of C3 after the threshold ECO,
-drawn by ``make floorplan-picture``. ``routed.png`` is the routed database of
+the specification). ``floorplan.png`` is the final database of R1, drawn by ``make
+floorplan-picture``. ``routed.png`` is the routed database of
 C2 without its power grid, and ``placed.png`` the placed database of P5, both
 drawn by
 ``scripts/layout_picture.py``: the four SRAMs stand in the middle band, the

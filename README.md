@@ -11,52 +11,52 @@ slave on a 250 MHz fabric clock. It is one flat ASAP7 macro of 199.260 x
 
 ![floorplan](runs/floorplan.png)
 
-The picture is the final database of run C3, drawn by `make
+The picture is the final database of run R1, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-The design is **not signed off**. The routed layout of run C3 meets setup (+18.3 ps at SS) and hold at every corner and mode, passes DRC, LVS and the clock checks, and matches its RTL, but three pins are 0.1 ps over the slew limit at FF, and the idle power ratio is 18.4% against 15%. Each open item is in `signoff/pending` with its figure and cause. The release run from a clean checkout has not been made, so this is not release 1.0.
+**Release 1.0 is commit 0f6693b, laid out and judged by run R1** (`make signoff` from a clean checkout). It is **not signed off**: the sign-off command gave SIGNOFF FAIL on two misses of under a picosecond and one stale pending row. One hold path at FF misses by 0.5 ps (a scan hop inside the level engine) and one `m_axi_b` port register stands 50.08 ps after the clock's mean arrival against 50 ps. Every other check of the sign-off command passes, and every own check passes, the power ratios included. Both misses are in `signoff/pending` with their cause. After the release, the final threshold ECO was extended to move the launching flop of such a hop and the clock buffer of a late register (run R2).
 
 ## Targets and results
 
-Figures come from run S6, the sign-off of the layout that the flow and
-RTL of commit c4372da build (run C3 with the final threshold ECO). Runs are
+Figures come from run R1, the release run of commit 0f6693b. Runs are
 described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +18.3 ps (`tile_tvalid` to `tile_tready`); read-back slot gates +27.7 ps | S6 |
-| hold, every mode and corner | at least 0 | met: +15.8 ps at SS, +2.1 ps at FF | S6 |
-| fabric clock | 250 MHz | met at every corner | S6 |
-| `tile_tready` from the pins (650 ps input delay) | met | +18.3 ps, the worst setup path of the block | S3 |
-| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | S3 |
-| level-0 latency | 15 cycles at the ports | 14 cycles for every format | S3 |
-| placed cells | ceiling 100,000 | 85,120 placed, 92,727 routed | P6, S3 |
-| utilization, outline | 54%, 3:2, 26,469 to 26,470 um2 | 54.0% placed (58.0% routed), 199.260 x 132.840 um, 26,469.7 um2 | P6, S3 |
-| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 517 mm of wire | C3 |
-| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 343 ps insertion at SS, 80 ps spread; port registers 42.5 ps | S3 |
-| clock-pin slew | 60 ps at TT | 49.1 ps | S3 |
-| slew at every pin | 0.32 ns | **0.3201 ns** at 3 pins at FF (miss by 0.1 ps); SS and TT within | S6 |
-| DRC, LVS | sign-off | pass (DRC in S3, 0 markers outside the stock rules) | S6 |
-| static IR drop | 2% | 0.99% at 28.2 mW (SRAMs an estimate) | S3 |
-| SLVT share | at most 25% of cells | 0.20% | S3 |
-| flops behind a clock gate | at least 90% | 96.7% | S3 |
-| idle power / full load | at most 15% | **18.4%** (routed, extracted; miss) | S3 |
-| quarter rate / full load | at most 40% | 39.4% (margin 0.6 points) | S3 |
-| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 30/30 and 19/20 | S3 |
-| RTL against the final netlist | sign-off | pass | S3 |
-| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | S3 |
+| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +12.5 ps (`descriptor_read` into a read-back slot gate) | R1 |
+| hold, every mode and corner | at least 0 | +10.2 ps at SS, **-0.5 ps at FF** (one scan hop; miss) | R1 |
+| fabric clock | 250 MHz | met at every corner | R1 |
+| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R1 |
+| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R1 |
+| placed cells | ceiling 100,000 | 85,156 placed, 93,320 routed | R1 |
+| utilization, outline | 54%, 3:2, 26,469 to 26,470 um2 | 54.0% placed (58.3% routed), 199.260 x 132.840 um, 26,469.7 um2 | R1 |
+| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 524 mm of wire | R1 |
+| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 353 ps insertion at SS, 93 ps spread; **port register 50.08 ps** (miss) | R1 |
+| clock-pin slew | 60 ps at TT | 46.6 ps | R1 |
+| slew at every pin | 0.32 ns | within at every corner | R1 |
+| DRC, LVS | sign-off | pass (0 markers outside the stock rules) | R1 |
+| static IR drop | 2% | 1.01% at 27.8 mW (SRAMs an estimate) | R1 |
+| SLVT share | at most 25% of cells | 0.47% | R1 |
+| flops behind a clock gate | at least 90% | 99.22% | R1 |
+| idle power / full load | at most 15% | 14.1% (routed, extracted; margin 0.9 points) | R1 |
+| quarter rate / full load | at most 40% | 36.6% (margin 3.4 points) | R1 |
+| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 30/30 and 18/20 | R1 |
+| RTL against the final netlist | sign-off | pass | R1 |
+| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R1 |
 
 ## Closed and open
 
-Closed: the RTL at 16 lanes with the two-bit read length, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Sign-off checks that pass on the final layout: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC (S3), LVS, corners, parasitics, slack, clocks, SDC, constraints, exceptions and goals. Own checks that pass: scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power fault test, the integration trial and its fault test.
+Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree with every leaf within 40 um, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Sign-off checks that pass on the release layout (R1): design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and electrical. Own checks that pass: clock report, scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power ratios and their fault test, the views, the integration trial (all eight slack figures within 0.1 ps of sign-off) and its fault test.
 
 Open, each in `signoff/pending`:
 
-- electrical: 3 loads of one buffered net at 0.3201 ns against 0.32 at FF;
-- the idle power ratio, 18.4% against 15%, set by the clock trunk above the gates and the leaf buffers of the 552 ungated flops, which switch in every cycle;
+- slack: one hold path at FF, -0.5 ps, a scan hop between two flops that the threshold ECO of R1 could not move;
+- clocks: one `m_axi_b` port register 50.08 ps after the clock's mean at SS, against 50 ps.
 
-The release run (`make signoff` from a clean checkout) was not made, and the figures above come from runs on the build folder of commit c4372da's flow. CI takes 35 minutes under load against the 20 that it aims at; the bench build alone takes about 15 minutes. The views were checked by the integration trial on the layout of S3 (all eight slack figures within 0.1 ps of sign-off), not on the final one.
+Not judged in R1: the release run ran in a checkout without the locked limits beside it, so `lock` reported N/A there; the lock was compared in the working checkout (`signoff lock`). The sign-off command's `--release` bars were not run, since the verdict was not PASS. CI takes about 35 minutes under load against the 20 that it aims at; the bench build alone takes about 15 minutes.
+
+R2 is that extended ECO on the routed database of R1; its results are in `runs/` when recorded.
 
 ## Hand-off views
 
@@ -87,10 +87,10 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement, the floorplan check and its fault test, the threshold mix and the early sign-off |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
-| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (about 70 minutes after the layout) |
+| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (52 minutes after the layout in run R1, which took 3 hours 50 minutes from a clean checkout) |
 | `make views`, `make integration-trial` | the hand-off views and their trial |
 | `make power` | standard-cell power at idle, quarter and full rate on the routed database (`doc/power.rst`) |
-| `make eco` | timing ECO with rerouting on the routed database (not working yet, see `runs/e1_eco.rst`) |
+| `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`; not used in the release) |
 | `make floorplan-picture`, `make place-report` | the picture above; cells, thresholds and worst paths by unit after placement |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 
