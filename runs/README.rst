@@ -232,6 +232,17 @@ SRAMs where a run recorded it.
      - 14,928
      - 93,320
      - ``r1_release.rst``
+   * - R2
+     - final stage of R1 again with the extended threshold ECO; sign-off of slack, clocks, electrical, lvs and equiv
+     - +12.5 (extracted)
+     - 0
+     - +15.2 slow, +5.0 fast
+     - 0
+     - LVS pass; DRC not run
+     - 58.3%
+     - 14,928
+     - 93,320
+     - ``r2_threshold_eco.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

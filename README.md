@@ -15,7 +15,7 @@ The picture is the final database of run R1, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-**Release 1.0 is commit 0f6693b, laid out and judged by run R1** (`make signoff` from a clean checkout). It is **not signed off**: the sign-off command gave SIGNOFF FAIL on two misses of under a picosecond and one stale pending row. One hold path at FF misses by 0.5 ps (a scan hop inside the level engine) and one `m_axi_b` port register stands 50.08 ps after the clock's mean arrival against 50 ps. Every other check of the sign-off command passes, and every own check passes, the power ratios included. Both misses are in `signoff/pending` with their cause. After the release, the final threshold ECO was extended to move the launching flop of such a hop and the clock buffer of a late register (run R2).
+**Release 1.0 is commit 0f6693b, laid out and judged by run R1** (`make signoff` from a clean checkout). It is **not signed off**: the sign-off command gave SIGNOFF FAIL on two misses of under a picosecond and one stale pending row. One hold path at FF misses by 0.5 ps (a scan hop inside the level engine) and one `m_axi_b` port register stands 50.08 ps after the clock's mean arrival against 50 ps. Every other check of the sign-off command passes, and every own check passes, the power ratios included. After the release, the final threshold ECO was extended to move the launching flop of such a hop and the clock buffer of a late register. Run R2 applied it to R1's routed database: slack (+5.0 ps hold at FF), clocks (port register 44.8 ps), electrical, LVS and equivalence pass there, but DRC, power and the rest were not rerun and R2 is no release run, so no full SIGNOFF PASS stands yet. With both misses mended by the current flow, `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -49,14 +49,9 @@ described in `runs/`.
 
 Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree with every leaf within 40 um, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Sign-off checks that pass on the release layout (R1): design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and electrical. Own checks that pass: clock report, scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power ratios and their fault test, the views, the integration trial (all eight slack figures within 0.1 ps of sign-off) and its fault test.
 
-Open, each in `signoff/pending`:
-
-- slack: one hold path at FF, -0.5 ps, a scan hop between two flops that the threshold ECO of R1 could not move;
-- clocks: one `m_axi_b` port register 50.08 ps after the clock's mean at SS, against 50 ps.
+Open: the release layout (R1) misses hold by 0.5 ps at FF on one scan hop and port skew by 0.08 ps on one `m_axi_b` register. The extended threshold ECO mends both (R2, partial sign-off); a full `make signoff` from a clean checkout of the current commit has not been run, so the full set of checks on that layout, DRC included, is open.
 
 Not judged in R1: the release run ran in a checkout without the locked limits beside it, so `lock` reported N/A there; the lock was compared in the working checkout (`signoff lock`). The sign-off command's `--release` bars were not run, since the verdict was not PASS. CI takes about 35 minutes under load against the 20 that it aims at; the bench build alone takes about 15 minutes.
-
-R2 is that extended ECO on the routed database of R1; its results are in `runs/` when recorded.
 
 ## Hand-off views
 
