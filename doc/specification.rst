@@ -834,9 +834,10 @@ read. The monitors check the following rules throughout:
        from even and odd first columns, rectangles that straddle every level,
        a single interior tile, and read data faster than the tiles.
    * - ``test=axi``
-     - 300-cycle and 1,000-cycle read latency, AW and then W held at the end
-       of a job, random back-pressure and latency on every channel, and error
-       responses on B and R.
+     - 300-cycle, 1,000-cycle and 1,200-cycle read latency (the last two
+       with three releases waiting at level 5 and at level 7), AW and then W
+       held at the end of a job, random back-pressure and latency on every
+       channel, and error responses on B and R.
    * - ``test=control``
      - Register map, widths and transfer sizes, invalid configurations,
        configuration writes during the start handshake, a start while busy,
@@ -1004,18 +1005,25 @@ releases in one job, and the mutant would change the pointer only at a third.
 After the release queues gained their clock gate, the control draw of the
 same seed changed, and the CI run of that RTL (commit 0c32d3f) caught 18 of
 20 control mutants. Besides the level-9 bit above, bit 1 of the level-7
-queue's tail pointer, inverted at its flop output, survives. By reasoning,
-not traced in simulation: with the bit
-inverted the tail pointer never equals both read pointers for long, so it
-advances on its own and ``allocated`` counts down in most cycles. ``room``
-then drops only in the cycles in which ``allocated`` passes the full count,
-which stalls a level-7 release for a cycle but changes no written entry, and
-the bench checks entries and order, not the cycle of each level-7 write. No
-run kills this mutant. A check of ``room`` against the queue's true
-occupancy would, and is not written.
-The equivalence proof, which starts from zeros with every input free, does not
-close within its time limit, so the mutant stays a survivor that no test can
-catch.
+queue's tail pointer, inverted at its flop output, survived. Traced in
+simulation, the inverted bit keeps the tail pointer moving while both read
+pointers are equal, and ``freed`` holds the queue's clock gate open, so
+``allocated`` cycles and ``room`` is high in most cycles whatever the queue
+holds. Once the two read pointers stand two apart, the tail stops and
+``allocated`` and ``room`` freeze. In the earlier jobs this stalled a level-7
+release by a cycle or two and changed no entry.
+
+The job "level-7 releases behind slow read-back" of ``test=axi`` now kills
+it. The surface is 3080 by 8 pixels (385 tiles, one tile row, ten levels)
+with the rectangle at tile columns 128 to 384. Level 7 has four columns, of
+which columns 1 to 3 are written, and its column 0 is the only entry read
+back. The level-8 stream takes that entry first and waits for it with 1,200
+cycles of read latency, so the three releases meet a queue of two. With the
+mutant ``room`` stays high, column 3 is pushed over column 1, and level 8 and
+level 9 are written wrong. ``model/make_cases.py`` checks that the job's only
+read-back entry is level-7 column 0 and that level 7 has at least three
+written columns. With 1,000 cycles of latency the read returned before the
+third release and the mutant passed, so the latency is part of the case.
 
 Sizes and margins
 -----------------

@@ -264,6 +264,23 @@ def level5_queue_case():
     return job
 
 
+def level7_queue_case():
+    """One tile row whose only read-back entry is level-7 column 0.
+
+    Tile column 384 is the last of the surface, so level 7 has four columns
+    and the rectangle from column 128 leaves nothing to read below level 7.
+    The level-8 stream waits for the read of level-7 column 0 while columns
+    1 to 3 are released, one more than the level-7 release queue holds.
+    """
+    job = Job("level-7 releases behind slow read-back", 3080, 8, rect=(128, 384, 0, 0),
+              formats=[model.CLEARED], values="random", filler=False, old_style="depth")
+    reads = model.read_back_positions(job.geometry, job.rectangle)
+    _, _, first, last = job.rectangle.written(7)
+    if reads != [(7, 0, 0)] or last - first + 1 < 3 or job.geometry.levels < 9:
+        raise AssertionError(f"{job.name}: reads {reads}, level-7 columns {first}..{last}")
+    return job
+
+
 def runs():
     table = {}
     generator = random.Random(2024)
@@ -323,6 +340,7 @@ def runs():
         Job("slow read-back at level 4", 256, 512, rect=(0, 15, 0, 63),
             formats=[model.CLEARED, model.DELTA8, model.CLEARED], values="random", filler=False),
         level5_queue_case(),
+        level7_queue_case(),
     ]
 
     table["control"] = [

@@ -1713,6 +1713,11 @@ module coot_hzp_tb;
     slave_defaults();
     r_latency = 1000;
     run_job(6, FULL_RATE);
+
+    // the same at level 7, whose third release is ready about 1,050 cycles
+    // after the read of level-7 column 0, so that read is answered later
+    r_latency = 1200;
+    run_job(7, FULL_RATE);
   endtask
 
   task automatic expect_start_rejected(input logic [31:0] bit_expected, input string what);
