@@ -155,7 +155,7 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # slow edges
 set slew_report $::env(OBJECTS_DIR)/threshold_eco_slew.txt
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   report_check_types -max_slew -violators > $slew_report
   set handle [open $slew_report]
   set drivers {}
@@ -201,7 +201,33 @@ for {set round 1} {$round <= 3} {incr round} {
         }
       }
     }
+    # With that cell at the fastest threshold too, the edge is slowed by
+    # the wire and the pins behind it, so the combinational loads move to
+    # the next slower threshold, whose inputs are smaller, where their
+    # outputs keep the setup margin (run R3: 76 loads of one placement
+    # buffer at 0.325 ns at FF).
     if { ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell threshold] } {
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set load_inst [sta::sta_to_db_inst [$load instance]]
+        set load_master [[$load_inst getMaster] getName]
+        if { [[$load_inst getMaster] isSequential] || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $load_master -> load_cell load_threshold] } {
+          continue
+        }
+        set output_slack 1e9
+        foreach output [get_pins -of_objects [$load instance] -filter "direction == output"] {
+          set output_slack [expr {min($output_slack, [get_property $output slack_max])}]
+        }
+        if { $output_slack < $setup_margin } {
+          continue
+        }
+        set slower [$db findMaster ${load_cell}_ASAP7_75t_[dict get {SL L L R} $load_threshold]]
+        if { $slower == "NULL" } {
+          continue
+        }
+        $load_inst swapMaster $slower
+        lappend swapped "[$load_inst getName] $load_master [$slower getName]"
+        incr moved
+      }
       continue
     }
     set faster [$db findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $threshold]]
