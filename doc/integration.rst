@@ -9,8 +9,8 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run R1, the release run from a clean
-checkout of commit 0f6693b, and each table that holds them names the run.
+Measured figures below come from run R4, the release run of commit 181d580,
+and each table that holds them names the run.
 The hand-off views and the integration trial are rebuilt from whatever
 layout the final run leaves, so these figures are to be read again from a
 later run. The sign-off
@@ -140,7 +140,7 @@ and cut arrays.
 
 The static drop inside the block, from ideal supplies at its M9 pins down to
 the M1 rails, is 7.1 mV or 1.01% of 0.7 V at 27.8 mW on the testbench's
-workload at TT, about 40 mA per rail (run R1). The specification allows the
+workload at TT, about 40 mA per rail (run R4). The specification allows the
 block 2% (14 mV). The partition's grid must deliver the M9 pins within the
 chip's drop budget less these 7.1 mV.
 
@@ -174,7 +174,7 @@ registers from the clock pin, midway between the early and the late arrival
 under the 5% derate, and the clock tree paths that the Liberty models carry
 for the rising edge, which have no derate.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run R1)
+.. list-table:: Insertion delay from the clock pin, in ps (run R4)
    :header-rows: 1
    :widths: 16 10 16 16 16 26
 
@@ -186,40 +186,40 @@ for the rising edge, which have no derate.
      - Model min / max
    * - ``core_clk``
      - SS
-     - 352.6
-     - 309.7
-     - 402.7
-     - 271.7 / 372.4
+     - 352.7
+     - 309.9
+     - 397.1
+     - 272.1 / 371.4
    * - ``core_clk``
      - TT
-     - 261.7
-     - 229.9
-     - 300.4
-     - 207.6 / 285.5
+     - 261.9
+     - 230.0
+     - 298.1
+     - 207.8 / 284.5
    * - ``core_clk``
      - FF
-     - 210.5
-     - 185.1
-     - 243.4
-     - 170.3 / 235.3
+     - 210.7
+     - 185.0
+     - 242.5
+     - 170.4 / 234.4
    * - ``fabric_clk``
      - SS
-     - 171.4
-     - 162.1
-     - 183.1
-     - 142.9 / 172.5
+     - 170.6
+     - 160.9
+     - 182.2
+     - 142.3 / 172.2
    * - ``fabric_clk``
      - TT
-     - 126.3
-     - 119.2
-     - 137.0
-     - 106.6 / 130.2
+     - 125.7
+     - 118.4
+     - 136.3
+     - 106.1 / 129.8
    * - ``fabric_clk``
      - FF
-     - 100.7
-     - 95.0
-     - 111.3
-     - 86.1 / 106.8
+     - 100.2
+     - 94.4
+     - 110.6
+     - 85.8 / 106.3
 
 The 16,247 ``core_clk`` registers (SRAM clock pins aside) and 511
 ``fabric_clk`` registers are counted. ``build/views/coot_hzp_clocks.txt``
@@ -281,7 +281,7 @@ the mean arrival and no derate. The flat slacks come from the final netlist
 with its parasitics and the hand-off constraints, with the 5% derate and the
 driving cell, as sign-off times it.
 
-.. list-table:: Port budgets and their use, in ps (run R1)
+.. list-table:: Port budgets and their use, in ps (run R4)
    :header-rows: 1
    :widths: 22 10 10 10 24 24
 
@@ -294,45 +294,44 @@ driving cell, as sign-off times it.
    * - ``tile_*`` inputs
      - 650
      - 350
-     - 294
-     - 56.1 / 20.1
-     - 50.9 / 14.6
+     - 301
+     - 49.2 / 16.9
+     - 50.7 / 14.6
    * - ``tile_tready``
      - 650
      - 350
-     - 242
-     - 108.5 / 51.6
-     - 104.3 / 110.7
+     - 240
+     - 109.7 / 53.9
+     - 103.7 / 109.9
    * - ``m_axi_*`` inputs
      - 450
      - 550
-     - 481
-     - 68.7 / 47.9
-     - 56.3 / 16.1
+     - 486
+     - 64.1 / 42.3
+     - 55.7 / 17.0
    * - ``m_axi_*`` outputs
      - 450
      - 550
-     - 257
-     - 292.6 / 231.9
-     - 8.9 / 21.6
+     - 258
+     - 292.4 / 232.5
+     - 8.6 / 21.1
    * - ``ahb_*`` inputs
      - 2000
      - 2000
-     - 822
-     - 1178.1 / 720.4
-     - 23.8 / 6.0
+     - 819
+     - 1181.0 / 720.6
+     - 23.0 / 6.4
    * - ``ahb_*`` outputs, ``irq_done``
      - 2000
      - 2000
-     - 253
-     - 1747.0 / 1711.1
-     - 30.5 / 38.5
+     - 254
+     - 1746.5 / 1711.4
+     - 30.5 / 38.1
 
 The tightest setup path at a port is ``tile_tvalid`` into the ``tile_tready``
 flop. The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
 synchronizer against its 3 ns bound. Every port meets its budget flat and in
-the models in run R1. The one hold miss of R1 (0.5 ps at FF, a scan hop
-inside the level engine) lies inside the block and touches no port.
+the models in run R4, and no hold path misses inside the block.
 
 Scan
 ----
@@ -350,7 +349,7 @@ synchronizer. Every port has a budget of 3 ns in shift, counted as in
 function from the mean clock arrival. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
 
-.. list-table:: Scan ports in shift, in ps (run R1, flat)
+.. list-table:: Scan ports in shift, in ps (run R4, flat)
    :header-rows: 1
    :widths: 30 14 14 21 21
 
@@ -362,13 +361,13 @@ constant in each mode and are not timed.
    * - ``scan_in``
      - 3000
      - 7000
-     - 6711.8
-     - 13.9
+     - 6708.8
+     - 14.0
    * - ``scan_out``
      - 3000
      - 7000
-     - 6632.5
-     - 42.1
+     - 6630.3
+     - 41.9
 
 Software
 --------
@@ -613,7 +612,7 @@ not route to the signal pins. ``make integration-trial-fault`` must see the
 trial fail on an abstract with ``tile_tvalid`` half a track off and on an SS
 model without ``tile_tvalid``.
 
-.. list-table:: Flat timing of the views against sign-off, in ps (run R1)
+.. list-table:: Flat timing of the views against sign-off, in ps (run R4)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -623,26 +622,25 @@ model without ``tile_tvalid``.
      - Setup at FF
      - Hold at FF
    * - ``func``, views
-     - 12.5
-     - 10.2
-     - 162.0
-     - -0.5
+     - 12.0
+     - 15.5
+     - 160.8
+     - 5.0
    * - ``func``, sign-off
-     - 12.5
-     - 10.2
-     - 162.0
-     - -0.5
+     - 12.0
+     - 15.5
+     - 160.8
+     - 5.0
    * - ``scan_shift``, views
-     - 6051.4
-     - 10.2
-     - 6390.3
-     - -0.5
+     - 6059.5
+     - 15.5
+     - 6397.6
+     - 5.0
    * - ``scan_shift``, sign-off
-     - 6051.5
-     - 10.2
-     - 6390.3
-     - -0.5
+     - 6059.4
+     - 15.5
+     - 6397.6
+     - 5.0
 
-On run R1 every model check and every budget passed, and all eight figures
-agreed to within 0.1 ps. The negative hold figure at FF is sign-off's open
-miss of run R1.
+On run R4 every model check and every budget passed, and all eight figures
+agreed to within 0.1 ps.

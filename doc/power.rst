@@ -72,7 +72,7 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run R1 meets the idle limit by 0.9 points and the quarter-rate limit by 3.4
+Run R4 meets the idle limit by 0.9 points and the quarter-rate limit by 3.4
 points. Before the control state of the level engine, the read-back unit,
 the writer and the tracker's counters had gates of their own, run S3 gave
 18.4% and 39.4% on the same measurement, and the S2 layout, with its dummy
@@ -80,7 +80,7 @@ loads and more hold buffers, 18.6% and 39.6%. Every pin of the netlist
 carries simulated activity in all three runs, and the windows on the netlist
 match those of the RTL.
 
-.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R1)
+.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R4)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -89,21 +89,21 @@ match those of the RTL.
      - Quarter rate
      - Idle
    * - clock tree
-     - 6.161
-     - 3.332
-     - 2.270
+     - 6.164
+     - 3.335
+     - 2.272
    * - sequential
      - 6.089
      - 1.735
      - 0.178
    * - combinational
-     - 5.735
+     - 5.733
      - 1.507
      - 0.094
    * - standard cells
-     - **17.985**
-     - **6.574**
-     - **2.543**
+     - **17.986**
+     - **6.576**
+     - **2.544**
    * - of which leakage
      - 0.143
      - 0.146
@@ -113,7 +113,7 @@ match those of the RTL.
      - 0.852
      - 0.516
 
-.. list-table:: Standard-cell power ratios (run R1)
+.. list-table:: Standard-cell power ratios (run R4)
    :header-rows: 1
    :widths: 26 14 16 22 22
 
@@ -133,7 +133,7 @@ match those of the RTL.
      - 3.4 points
      - none
 
-.. list-table:: Simulation windows and annotation (run R1)
+.. list-table:: Simulation windows and annotation (run R4)
    :header-rows: 1
    :widths: 20 20 14 20 26
 
@@ -146,22 +146,22 @@ match those of the RTL.
      - 711.5 to 3783.5
      - 3072.0
      - 711.5 to 3783.5
-     - 342,361 of 342,361 (100.00%)
+     - 342,363 of 342,363 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
      - 703.5 to 3775.5
-     - 342,361 of 342,361 (100.00%)
+     - 342,363 of 342,363 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
      - 238.0 to 2238.0
-     - 342,361 of 342,361 (100.00%)
+     - 342,363 of 342,363 (100.00%)
 
 Idle power
 ----------
 
-At idle the clock tree takes 89% of the standard-cell power of run R1 and
+At idle the clock tree takes 89% of the standard-cell power of run R4 and
 the clock pins of the ungated flip-flops take another 5%. The combinational
 logic only leaks. The table below splits the clock tree by position. The
 trunk runs from the clock ports down to the clock gates, and the leaf buffers
@@ -170,7 +170,7 @@ serves. Neither has a gate above it, so both toggle in every cycle and draw
 the same power in all three runs. Behind a closed gate the whole subtree is
 still, and the gates and the buffers behind them draw little at idle.
 
-.. list-table:: Clock tree by position, in mW (run R1)
+.. list-table:: Clock tree by position, in mW (run R4)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -194,16 +194,16 @@ still, and the gates and the buffers behind them draw little at idle.
      - 5.0%
    * - buffers behind the gates
      - 2,339
-     - 3.791
+     - 3.792
      - 1.037
      - 0.016
      - 0.6%
    * - leaf buffers of ungated flops
      - 47
-     - 0.369
-     - 0.369
-     - 0.369
-     - 14.5%
+     - 0.370
+     - 0.370
+     - 0.370
+     - 14.6%
    * - dummy loads
      - 0
      - 0.000
@@ -212,9 +212,9 @@ still, and the gates and the buffers behind them draw little at idle.
      - 0.0%
    * - clock tree
      - 2,924
-     - 6.161
-     - 3.332
-     - 2.270
+     - 6.164
+     - 3.335
+     - 2.272
      - 89.3%
    * - ungated flops (sequential)
      - 130
@@ -226,7 +226,7 @@ still, and the gates and the buffers behind them draw little at idle.
 In run S3 the 552 ungated flip-flops (0.67 mW) and their 96 leaf buffers
 (0.87 mW) drew 1.54 mW at idle, almost half of the 3.37 mW. Gating the
 control state of the level engine, the read-back unit, the writer and the
-tracker's counters (35 gates, DR-25) leaves 130 ungated flip-flops in R1,
+tracker's counters (35 gates, DR-25) leaves 130 ungated flip-flops in R4,
 which draw 0.13 mW with their 47 leaf buffers at 0.37 mW. The trunk grew
 from 1.57 to 1.76 mW (156 to 177 cells), because it now reaches 361 gates
 and the ungated flip-flops that remain are scattered, and it is now the
@@ -248,7 +248,7 @@ shift. A flip-flop counts as gated when the walk from its clock port through
 buffers and inverters passes a gate before it reaches the flip-flop's clock
 pin (``scripts/vt_mix.tcl``).
 
-.. list-table:: Flip-flops behind a clock gate (run R1)
+.. list-table:: Flip-flops behind a clock gate (run R4)
    :header-rows: 1
    :widths: 50 50
 
@@ -263,7 +263,7 @@ pin (``scripts/vt_mix.tcl``).
    * - ungated
      - 130
 
-.. list-table:: Ungated flip-flops by block (run R1)
+.. list-table:: Ungated flip-flops by block (run R4)
    :header-rows: 1
    :widths: 12 18 8 62
 
@@ -338,7 +338,7 @@ moves cells to RVT where slack allows and to SLVT where a path needs it.
 ``scripts/vt_mix.tcl`` counts every standard cell, with taps, fillers, decaps
 and the SRAMs left out.
 
-.. list-table:: Threshold mix of the standard cells (run R1)
+.. list-table:: Threshold mix of the standard cells (run R4)
    :header-rows: 1
    :widths: 14 14 14 18 14 26
 
@@ -349,25 +349,25 @@ and the SRAMs left out.
      - Share
      - Limit
    * - LVT
-     - 87,186
-     - 93.43%
-     - 13,242.8
-     - 95.93%
+     - 87,075
+     - 93.31%
+     - 13,221.2
+     - 95.77%
      -
    * - RVT
-     - 5,694
-     - 6.10%
-     - 507.9
-     - 3.68%
+     - 5,804
+     - 6.22%
+     - 529.0
+     - 3.83%
      -
    * - SLVT
-     - 440
+     - 442
      - 0.47%
-     - 53.8
+     - 54.3
      - 0.39%
      - at most 25% of cells
    * - all
-     - 93,320
+     - 93,321
      -
      - 13,804.5
      -
@@ -382,11 +382,12 @@ on the database that ``make power`` measured. The RTL windows come from the
 ``report.json`` of the sign-off command, when it is given::
 
    make power
-   python3 scripts/power_figures.py --run R1 --report <report.json of the run>
+   python3 scripts/power_figures.py --run R4 --report <report.json of the run>
 
-Run R1 is the release run, ``make signoff`` from a clean checkout of commit
-0f6693b. Its power figures come from ``make power`` on its final database,
-after the final threshold ECO.
+Run R4 is the release run of commit 181d580, ``make signoff`` in the
+checkout of run R3 (a clean checkout of commit 5186f49), where only the final
+stage reran. Its power figures come from ``make power`` on its final
+database, after the final threshold ECO. Run R1 gave the same ratios.
 
 Only TT is measured. The simulation has no delays, so glitches are not
 simulated and combinational power is a lower bound. Scan shift is not

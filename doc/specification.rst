@@ -1353,9 +1353,17 @@ that gave each.
      - ``signoff run --only lvs,drc,slack,electrical,clocks,equiv`` on C3
        after the final stage's threshold ECO
    * - R1
-     - the release run: ``make signoff`` from a clean checkout, with the
-       control state gated, every clock leaf within 40 um and the power
-       ratios on the routed database and its extracted parasitics
+     - ``make signoff`` from a clean checkout, with the control state gated,
+       every clock leaf within 40 um and the power ratios on the routed
+       database and its extracted parasitics
+   * - R3
+     - ``make signoff`` from a clean checkout beside the locked limits, with
+       the final threshold ECO moving late port registers' clock buffers and
+       the launching flops of scan hops
+   * - R4
+     - the release run: ``make signoff`` in the checkout of R3 brought to
+       commit 181d580, which reran the final stage alone, with the threshold
+       ECO moving the loads of a slow edge
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
@@ -1363,7 +1371,7 @@ clock tree, so its figures are estimates and clock-tree power is missing from
 them. S1 measures the routed layout with extracted parasitics, and its power
 ratios use the final database with placement wire estimates. SRAM power rests
 on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
-it is an estimate. R1 replaces the layout figures of S1, S3 and S6: it
+it is an estimate. R4 replaces the layout figures of S1, S3, S6 and R1: it
 judges the release layout in full, with its power ratios on the routed
 database and its extracted parasitics.
 
@@ -1390,7 +1398,7 @@ database and its extracted parasitics.
    * - gated flip-flops
      - at least 90%
      - 99.22% (130 ungated)
-     - R1
+     - R4
    * - utilization
      - 54%
      - 54.2%
@@ -1438,11 +1446,11 @@ database and its extracted parasitics.
    * - line and branch coverage
      -
      - 99.79%, 99.46%
-     - R1
+     - R4
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
-     - 30 of 30, 18 of 20
-     - R1
+     - 30 of 30, 19 of 20
+     - R4
    * - standard-cell power, full rate (TT)
      -
      - 11.861 mW
@@ -1461,53 +1469,53 @@ database and its extracted parasitics.
      - W1
    * - clock tree: ``core_clk`` insertion delay and skew (SS)
      -
-     - 353 ps, 93 ps
-     - R1
+     - 353 ps, 87 ps
+     - R4
    * - port registers against the mean tree arrival
      - within 50 ps
-     - **50.08 ps** (``u_axi_tracker.b_in_error_reg``, an ``m_axi_b`` register; miss)
-     - R1
+     - 43.7 ps (``u_axi_tracker.m_axi_awvalid_reg``)
+     - R4
    * - clock-pin slew (TT)
      - at most 60 ps
-     - 46.6 ps
-     - R1
+     - 47.0 ps
+     - R4
    * - routing (overflow, violations)
      - clean
      - no overflow, 0 violations
-     - R1
+     - R4
    * - placed cells, taps and SRAMs aside, after routing
      - at most 100,000
-     - 93,320
-     - R1
+     - 93,321
+     - R4
    * - cell and SRAM area, utilization
      - 54% at the freeze
-     - 13,804 um2 of cells and 1,124 um2 of SRAMs, 58.3%
-     - R1
+     - 13,805 um2 of cells and 1,124 um2 of SRAMs, 58.3%
+     - R4
    * - setup slack, extracted (SS)
      - at least 0 ps
-     - +12.5 ps (``descriptor_read`` into a read-back slot gate)
-     - R1
+     - +12.0 ps (``descriptor_read`` into a read-back slot gate)
+     - R4
    * - hold slack, extracted (SS, FF)
      - at least 0 ps
-     - +10.2 ps, **-0.5 ps** (one scan hop in the level engine; miss)
-     - R1
+     - +15.5 ps, +5.0 ps
+     - R4
    * - slew at every pin (SS, TT, FF)
      - at most 0.32 ns
-     - within at every corner
-     - R1
+     - within at every corner, worst 0.3125 ns at FF
+     - R4
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
      - 1.01% (7.1 mV)
-     - R1
+     - R4
    * - total power on the workload, SRAMs included (TT, extracted)
      -
      - 27.8 mW
-     - R1
+     - R4
    * - idle and quarter-rate standard-cell power / full (TT, extracted)
      - at most 15% and 40%
      - 14.1% and 36.6%
-     - R1
+     - R4
    * - threshold mix, cells
      - SLVT at most 25%
-     - LVT 93.43%, RVT 6.10%, SLVT 0.47%
-     - R1
+     - LVT 93.31%, RVT 6.22%, SLVT 0.47%
+     - R4

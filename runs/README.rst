@@ -243,10 +243,32 @@ SRAMs where a run recorded it.
      - 14,928
      - 93,320
      - ``r2_threshold_eco.rst``
+   * - R3
+     - release run: layout and full sign-off from a clean checkout of 5186f49
+     - +12.0 (extracted)
+     - 0
+     - +15.5 slow, +5.0 fast
+     - 0
+     - 0
+     - 58.3%
+     - 14,928
+     - 93,321
+     - ``r3_release.rst``
+   * - R4
+     - release run: final stage of R3 again at 181d580, full sign-off
+     - +12.0 (extracted)
+     - 0
+     - +15.5 slow, +5.0 fast
+     - 0
+     - 0
+     - 58.3%
+     - 14,928
+     - 93,321
+     - ``r4_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``floorplan.png`` is the final database of R1, drawn by ``make
+the specification). ``floorplan.png`` is the final database of R4, drawn by ``make
 floorplan-picture``. ``routed.png`` is the routed database of
 C2 without its power grid, and ``placed.png`` the placed database of P5, both
 drawn by

@@ -11,47 +11,61 @@ slave on a 250 MHz fabric clock. It is one flat ASAP7 macro of 199.260 x
 
 ![floorplan](runs/floorplan.png)
 
-The picture is the final database of run R1, drawn by `make
+The picture is the final database of run R4, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-**Release 1.0 is commit 0f6693b, laid out and judged by run R1** (`make signoff` from a clean checkout). It is **not signed off**: the sign-off command gave SIGNOFF FAIL on two misses of under a picosecond and one stale pending row. One hold path at FF misses by 0.5 ps (a scan hop inside the level engine) and one `m_axi_b` port register stands 50.08 ps after the clock's mean arrival against 50 ps. Every other check of the sign-off command passes, and every own check passes, the power ratios included. After the release, the final threshold ECO was extended to move the launching flop of such a hop and the clock buffer of a late register. Run R2 applied it to R1's routed database: slack (+5.0 ps hold at FF), clocks (port register 44.8 ps), electrical, LVS and equivalence pass there, but DRC, power and the rest were not rerun and R2 is no release run, so no full SIGNOFF PASS stands yet. With both misses mended by the current flow, `signoff/pending` is empty.
+**Release 1.1 is commit 181d580, signed off by run R4: SIGNOFF PASS** (28
+checks passed, none open and `signoff/pending` empty), and every
+own check passed. R4 is `make signoff` in the checkout of run R3, a clean
+checkout of commit 5186f49 beside the locked limits, brought forward to
+181d580. Its stages rerun by the content of their inputs, so only the final
+stage (threshold ECO, extraction, report and GDS) ran again on R3's routed
+database. R3 itself gave SIGNOFF FAIL on one net's slew at FF (0.3254 ns
+against 0.32), which the threshold ECO of 181d580 mends by moving the net's
+loads to a threshold with smaller inputs. Release 1.0 (commit 0f6693b, run
+R1) was not signed off.
 
 ## Targets and results
 
-Figures come from run R1, the release run of commit 0f6693b. Runs are
+Figures come from run R4, the release run of commit 181d580. Runs are
 described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +12.5 ps (`descriptor_read` into a read-back slot gate) | R1 |
-| hold, every mode and corner | at least 0 | +10.2 ps at SS, **-0.5 ps at FF** (one scan hop; miss) | R1 |
-| fabric clock | 250 MHz | met at every corner | R1 |
-| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R1 |
-| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R1 |
-| placed cells | ceiling 100,000 | 85,156 placed, 93,320 routed | R1 |
-| utilization, outline | 54%, 3:2, 26,469 to 26,470 um2 | 54.0% placed (58.3% routed), 199.260 x 132.840 um, 26,469.7 um2 | R1 |
-| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 524 mm of wire | R1 |
-| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 353 ps insertion at SS, 93 ps spread; **port register 50.08 ps** (miss) | R1 |
-| clock-pin slew | 60 ps at TT | 46.6 ps | R1 |
-| slew at every pin | 0.32 ns | within at every corner | R1 |
-| DRC, LVS | sign-off | pass (0 markers outside the stock rules) | R1 |
-| static IR drop | 2% | 1.01% at 27.8 mW (SRAMs an estimate) | R1 |
-| SLVT share | at most 25% of cells | 0.47% | R1 |
-| flops behind a clock gate | at least 90% | 99.22% | R1 |
-| idle power / full load | at most 15% | 14.1% (routed, extracted; margin 0.9 points) | R1 |
-| quarter rate / full load | at most 40% | 36.6% (margin 3.4 points) | R1 |
-| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 30/30 and 18/20 | R1 |
-| RTL against the final netlist | sign-off | pass | R1 |
-| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R1 |
+| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +12.0 ps (`descriptor_read` into a read-back slot gate) | R4 |
+| hold, every mode and corner | at least 0 | +15.5 ps at SS, +5.0 ps at FF | R4 |
+| fabric clock | 250 MHz | met at every corner | R4 |
+| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R4 |
+| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R4 |
+| placed cells | ceiling 100,000 | 85,156 placed, 93,321 routed | R4 |
+| utilization, outline | 54%, 3:2, 26,469 to 26,470 um2 | 54.0% placed (58.3% routed), 199.260 x 132.840 um, 26,469.7 um2 | R4 |
+| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 527 mm of wire | R3, R4 |
+| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 353 ps insertion at SS, 87 ps spread; port registers within 43.7 ps | R4 |
+| clock-pin slew | 60 ps at TT | 47.0 ps | R4 |
+| slew at every pin | 0.32 ns | worst 0.3125 ns at FF | R4 |
+| DRC, LVS | sign-off | pass (0 markers outside the stock rules) | R4 |
+| static IR drop | 2% | 1.01% at 27.8 mW (SRAMs an estimate) | R4 |
+| SLVT share | at most 25% of cells | 0.47% | R4 |
+| flops behind a clock gate | at least 90% | 99.22% | R4 |
+| idle power / full load | at most 15% | 14.1% (routed, extracted; margin 0.9 points) | R4 |
+| quarter rate / full load | at most 40% | 36.6% (margin 3.4 points) | R4 |
+| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 30/30 and 19/20 | R4 |
+| RTL against the final netlist | sign-off | pass | R4 |
+| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R4 |
 
 ## Closed and open
 
-Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree with every leaf within 40 um, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Sign-off checks that pass on the release layout (R1): design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and electrical. Own checks that pass: clock report, scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power ratios and their fault test, the views, the integration trial (all eight slack figures within 0.1 ps of sign-off) and its fault test.
+Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree with every leaf within 40 um, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Every check of the sign-off command passes on the release layout (R4), the lock included. Own checks that pass: clock report, scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power ratios and their fault test, the views, the integration trial (all eight slack figures within 0.1 ps of sign-off) and its fault test.
 
-Open: the release layout (R1) misses hold by 0.5 ps at FF on one scan hop and port skew by 0.08 ps on one `m_axi_b` register. The extended threshold ECO mends both (R2, partial sign-off); a full `make signoff` from a clean checkout of the current commit has not been run, so the full set of checks on that layout, DRC included, is open.
+Open:
 
-Not judged in R1: the release run ran in a checkout without the locked limits beside it, so `lock` reported N/A there; the lock was compared in the working checkout (`signoff lock`). The sign-off command's `--release` bars were not run, since the verdict was not PASS. CI takes about 35 minutes under load against the 20 that it aims at; the bench build alone takes about 15 minutes.
+- The read-back setup path (`descriptor_read` into a return-buffer slot gate) keeps 12.0 ps at SS against the 20 ps that the plan aims at for it. Setup is met. The head-descriptor register in the read-back unit that would shorten it has not been taken.
+- R4 reran only the final stage in R3's checkout. R3 and R1 routed differently from identical logs up to the clock tree (global route inserted 1,602 hold buffers against 1,601), a difference whose cause was not traced, so a fresh checkout of this commit is not proven to repeat R4's database. The slew at FF, the one miss of R3, had 7.5 ps of margin after the ECO and 2 ps in R1.
+- One control mutant survives (the level-9 queue pointer bit), argued in the specification.
+- CI takes about 32 minutes against the 20 that it aims at. The flow through placement takes about 29 of them and is needed by the floorplan and early sign-off checks.
+
+Not judged: `--release` bars of the sign-off command (see `runs/r4_release.rst` for whether they were run).
 
 ## Hand-off views
 
@@ -82,7 +96,7 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement, the floorplan check and its fault test, the threshold mix and the early sign-off |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
-| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (52 minutes after the layout in run R1, which took 3 hours 50 minutes from a clean checkout) |
+| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (54 minutes after the layout in run R4; run R3 took 3 hours 38 minutes from a clean checkout) |
 | `make views`, `make integration-trial` | the hand-off views and their trial |
 | `make power` | standard-cell power at idle, quarter and full rate on the routed database (`doc/power.rst`) |
 | `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`; not used in the release) |
