@@ -96,4 +96,4 @@ The level-7 release-queue mutant of R3 is caught by the bench job added in
 the same commit. The level-9 survivor is argued in the specification
 (Verification). The run wrote ``runs/signoff.csv``. The worst setup path,
 ``descriptor_read`` into a read-back slot gate, keeps 12.0 ps at SS, short of
-the 20 ps that the plan aims at for it.
+the 20 ps aimed at for it.

@@ -60,9 +60,10 @@ Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mende
 
 Open:
 
-- The read-back setup path (`descriptor_read` into a return-buffer slot gate) keeps 12.0 ps at SS against the 20 ps that the plan aims at for it. Setup is met. The head-descriptor register in the read-back unit that would shorten it has not been taken.
+- The read-back setup path (`descriptor_read` into a return-buffer slot gate) keeps 12.0 ps at SS against the 20 ps aimed at for it. Setup is met. The head-descriptor register in the read-back unit that would shorten it has not been taken.
 - R4 reran only the final stage in R3's checkout. R3 and R1 routed differently from identical logs up to the clock tree (global route inserted 1,602 hold buffers against 1,601), a difference whose cause was not traced, so a fresh checkout of this commit is not proven to repeat R4's database. The slew at FF, the one miss of R3, had 7.5 ps of margin after the ECO and 2 ps in R1.
 - One control mutant survives (the level-9 queue pointer bit), argued in the specification.
+- `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads). They were left as run, since any change to the script reruns the final stage.
 - CI takes about 32 minutes against the 20 that it aims at. The flow through placement takes about 29 of them and is needed by the floorplan and early sign-off checks.
 
 Not judged: `--release` bars of the sign-off command (see `runs/r4_release.rst` for whether they were run).
