@@ -97,3 +97,12 @@ the same commit. The level-9 survivor is argued in the specification
 (Verification). The run wrote ``runs/signoff.csv``. The worst setup path,
 ``descriptor_read`` into a read-back slot gate, keeps 12.0 ps at SS, short of
 the 20 ps aimed at for it.
+
+After the run, ``signoff run signoff/coot_hzp.toml --release`` in the same
+checkout, with the ``runs/signoff.csv`` that R4 wrote, judged the release
+bars and compared the record:
+
+.. code-block:: text
+
+   PASS  record       32 of 32 items passed
+   SIGNOFF PASS coot_hzp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

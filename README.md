@@ -66,7 +66,7 @@ Open:
 - `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads). They were left as run, since any change to the script reruns the final stage.
 - CI takes about 32 minutes against the 20 that it aims at. The flow through placement takes about 29 of them and is needed by the floorplan and early sign-off checks.
 
-Not judged: `--release` bars of the sign-off command (see `runs/r4_release.rst` for whether they were run).
+The release bars were judged too: `signoff run signoff/coot_hzp.toml --release` on R4's layout, with `runs/signoff.csv` as committed, gave SIGNOFF PASS (29 checks passed, the record's 32 figures within their bars).
 
 ## Hand-off views
 
