@@ -69,9 +69,19 @@ power-fault:
 	echo "power_ratio failed on a missed limit, on empty activity and on missing parasitics, as it must"
 
 # continuous integration, as .ci/run calls it
-.PHONY: ci
+.PHONY: ci ci-synth ci-constraints-func ci-constraints-scan_shift
 ci:
 	scripts/ci.sh
+
+# Synthesis without the two constraint checks of its recipe, which ci runs
+# beside the floorplan. A failed check removes the stamp, so that the next
+# make reruns synthesis with its checks before the floorplan.
+ci-synth: $(STAMPS)/constraints
+	if [ ! $(RESULTS)/1_synth.odb -nt $(STAMPS)/constraints ]; then $(ORFS) do-1_synth; fi
+
+ci-constraints-func ci-constraints-scan_shift: ci-constraints-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl CHECK_MODE=$* RUN_LOG_NAME_STEM=1_4_constraints_$* \
+	  || { rm -f $(STAMPS)/constraints; exit 1; }
 
 # only 8 and 16 decode lanes elaborate; 9 must fail with the named error
 .PHONY: lanes-check
