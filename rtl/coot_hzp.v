@@ -298,13 +298,27 @@ module coot_hzp #(
     .lane_delta16        (lane_delta16)
   );
 
+  // lanes and tree sleep between tiles
+  // Every lane's operand_valid equals the tree's first stage valid, so the
+  // tree's busy flag covers the sample gates too.
+  wire decode_clock;
+  wire tree_busy;
+
+  hzp_clock_gate u_decode_gate (
+    .clock       (core_clk),
+    .enable      (group_valid | tree_busy),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clock (decode_clock)
+  );
+
   genvar lane;
   generate
     for (lane = 0; lane < DECODE_LANES; lane = lane + 1) begin : gen_lane
       hzp_decode_lane #(
         .DECODE_LANES (DECODE_LANES)
       ) u_lane (
-        .clock        (core_clk),
+        .clock        (decode_clock),
         .reset        (core_reset),
         .test_enable  (scan_en),
         .group_valid  (group_valid),
@@ -324,7 +338,7 @@ module coot_hzp #(
   hzp_minmax_tree #(
     .DECODE_LANES (DECODE_LANES)
   ) u_tree (
-    .clock       (core_clk),
+    .clock       (decode_clock),
     .reset       (core_reset),
     .test_enable (scan_en),
     .group_valid (group_valid),
@@ -333,7 +347,8 @@ module coot_hzp #(
     .lane_keep   (lane_keep),
     .bound_valid (bound_valid),
     .bound_min   (bound_min),
-    .bound_max   (bound_max)
+    .bound_max   (bound_max),
+    .busy        (tree_busy)
   );
 
   // job control and level engine

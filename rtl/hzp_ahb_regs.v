@@ -175,12 +175,24 @@ module hzp_ahb_regs #(
   end
 
   // configuration registers, no reset
+  // Their gates open only in the data phase of a write, so one gate on
+  // phase_write covers them all.
+  wire config_clock;
+
+  hzp_clock_gate u_config_gate (
+    .clock       (clock),
+    .enable      (phase_write),
+    .reset       (~ahb_hresetn),
+    .test_enable (test_enable),
+    .gated_clock (config_clock)
+  );
+
   wire size_clock;
   wire cols_clock;
   wire rows_clock;
 
   hzp_clock_gate u_size_gate (
-    .clock       (clock),
+    .clock       (config_clock),
     .enable      (write_size),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -193,7 +205,7 @@ module hzp_ahb_regs #(
   end
 
   hzp_clock_gate u_cols_gate (
-    .clock       (clock),
+    .clock       (config_clock),
     .enable      (write_cols),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -206,7 +218,7 @@ module hzp_ahb_regs #(
   end
 
   hzp_clock_gate u_rows_gate (
-    .clock       (clock),
+    .clock       (config_clock),
     .enable      (write_rows),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -236,7 +248,7 @@ module hzp_ahb_regs #(
       assign write_high = write_commit & (phase_word == WORD_BASE + 2 * level + 1);
 
       hzp_clock_gate u_low_gate (
-        .clock       (clock),
+        .clock       (config_clock),
         .enable      (write_low),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -248,7 +260,7 @@ module hzp_ahb_regs #(
       end
 
       hzp_clock_gate u_high_gate (
-        .clock       (clock),
+        .clock       (config_clock),
         .enable      (write_high),
         .reset       (1'b0),
         .test_enable (test_enable),

@@ -29,10 +29,9 @@ module hzp_child_buffer #(
   assign accept = in_valid & in_ready;
   assign count_next = count + {1'b0, accept} - {1'b0, out_pop};
 
-  // ready rises once after reset without a transfer, so ~in_ready opens the gate too
   hzp_clock_gate u_control_gate (
     .clock       (clock),
-    .enable      (accept | out_pop | ~in_ready),
+    .enable      (accept | out_pop),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clock (control_clock)
@@ -43,7 +42,7 @@ module hzp_child_buffer #(
       count <= 2'd0;
       write_index <= 1'b0;
       read_index <= 1'b0;
-      in_ready <= 1'b0;
+      in_ready <= 1'b1;
       out_valid <= 1'b0;
     end else begin
       count <= count_next;

@@ -22,6 +22,11 @@ module hzp_level_engine (
   input  wire [575:0] rb_data
 );
 
+  // region clocks
+  wire          stream_clock;
+  wire          l1_clock;
+  wire          upper_clock;
+
   // child streams, index = parent level (1..9)
   wire [9:1]    level_enable;
   wire [9:1]    stream_pending;
@@ -53,6 +58,7 @@ module hzp_level_engine (
   wire [639:0]  queue_follower_data;
   wire [9:0]    queue_follower_pop;
   wire [9:0]    queue_freed;
+  wire [9:0]    queue_busy;
 
   // read-back holding buffers, index = child level (0..8)
   wire [8:0]    hold_valid;
@@ -87,7 +93,7 @@ module hzp_level_engine (
       hzp_child_sequencer #(
         .SLOT_BITS (SLOT_BITS)
       ) u_sequencer (
-        .clock               (clock),
+        .clock               (stream_clock),
         .reset               (reset),
         .test_enable         (test_enable),
         .start               (geometry_start),
@@ -132,7 +138,7 @@ module hzp_level_engine (
       hzp_child_buffer #(
         .DEPTH (k == 1 ? 2 : 1)
       ) u_hold (
-        .clock       (clock),
+        .clock       (stream_clock),
         .reset       (reset),
         .test_enable (test_enable),
         .in_valid    (rb_valid[k-1]),
@@ -210,12 +216,13 @@ module hzp_level_engine (
   wire        l1_release_valid;
   wire [3:0]  l1_release_level;
   wire [63:0] l1_release_data;
+  wire        l1_busy;
 
   hzp_merge_pipe #(
     .SLOT_BITS (8),
     .BANKED    (1)
   ) u_l1_pipe (
-    .clock                  (clock),
+    .clock                  (l1_clock),
     .reset                  (reset),
     .test_enable            (test_enable),
     .request_valid          (stream_issue[1]),
@@ -243,13 +250,14 @@ module hzp_level_engine (
     .write_data             (l1_write_data),
     .release_valid          (l1_release_valid),
     .release_level          (l1_release_level),
-    .release_data           (l1_release_data)
+    .release_data           (l1_release_data),
+    .busy                   (l1_busy)
   );
 
   assign l1_read_data = l1_update_slot[0] ? l1_read_data_odd : l1_read_data_even;
 
   hzp_sram_2p u_l1_bank0 (
-    .clock         (clock),
+    .clock         (l1_clock),
     .test_enable   (test_enable),
     .read_enable   (l1_read_enable[0]),
     .read_address  (l1_read_address),
@@ -261,7 +269,7 @@ module hzp_level_engine (
   );
 
   hzp_sram_2p u_l1_bank1 (
-    .clock         (clock),
+    .clock         (l1_clock),
     .test_enable   (test_enable),
     .read_enable   (l1_read_enable[1]),
     .read_address  (l1_read_address),
@@ -276,7 +284,7 @@ module hzp_level_engine (
     .SLOTS      (256),
     .INDEX_BITS (8)
   ) u_l1_scoreboard (
-    .clock          (clock),
+    .clock          (l1_clock),
     .reset          (reset),
     .test_enable    (test_enable),
     .start          (geometry_start),
@@ -309,12 +317,13 @@ module hzp_level_engine (
   wire        l2_release_valid;
   wire [3:0]  l2_release_level;
   wire [63:0] l2_release_data;
+  wire        l2_busy;
 
   hzp_merge_pipe #(
     .SLOT_BITS (7),
     .BANKED    (0)
   ) u_l2_pipe (
-    .clock                  (clock),
+    .clock                  (upper_clock),
     .reset                  (reset),
     .test_enable            (test_enable),
     .request_valid          (stream_issue[2]),
@@ -342,11 +351,12 @@ module hzp_level_engine (
     .write_data             (l2_write_data),
     .release_valid          (l2_release_valid),
     .release_level          (l2_release_level),
-    .release_data           (l2_release_data)
+    .release_data           (l2_release_data),
+    .busy                   (l2_busy)
   );
 
   hzp_sram_2p u_l2 (
-    .clock         (clock),
+    .clock         (upper_clock),
     .test_enable   (test_enable),
     .read_enable   (l2_read_enable),
     .read_address  (l2_read_address),
@@ -361,7 +371,7 @@ module hzp_level_engine (
     .SLOTS      (128),
     .INDEX_BITS (7)
   ) u_l2_scoreboard (
-    .clock          (clock),
+    .clock          (upper_clock),
     .reset          (reset),
     .test_enable    (test_enable),
     .start          (geometry_start),
@@ -394,13 +404,14 @@ module hzp_level_engine (
   wire        l3_release_valid;
   wire [3:0]  l3_release_level;
   wire [63:0] l3_release_data;
+  wire        l3_busy;
   wire [126:0] l3_start_parity;
 
   hzp_merge_pipe #(
     .SLOT_BITS (7),
     .BANKED    (0)
   ) u_l3up_pipe (
-    .clock                  (clock),
+    .clock                  (upper_clock),
     .reset                  (reset),
     .test_enable            (test_enable),
     .request_valid          (upper_flags[0]),
@@ -428,11 +439,12 @@ module hzp_level_engine (
     .write_data             (l3_write_data),
     .release_valid          (l3_release_valid),
     .release_level          (l3_release_level),
-    .release_data           (l3_release_data)
+    .release_data           (l3_release_data),
+    .busy                   (l3_busy)
   );
 
   hzp_sram_2p u_l3up (
-    .clock         (clock),
+    .clock         (upper_clock),
     .test_enable   (test_enable),
     .read_enable   (l3_read_enable),
     .read_address  (l3_read_address),
@@ -455,7 +467,7 @@ module hzp_level_engine (
     .SLOTS      (127),
     .INDEX_BITS (7)
   ) u_l3up_scoreboard (
-    .clock          (clock),
+    .clock          (upper_clock),
     .reset          (reset),
     .test_enable    (test_enable),
     .start          (geometry_start),
@@ -501,7 +513,7 @@ module hzp_level_engine (
         .DEPTH      (DEPTH),
         .INDEX_BITS (INDEX_BITS)
       ) u_queue (
-        .clock           (clock),
+        .clock           (stream_clock),
         .reset           (reset),
         .test_enable     (test_enable),
         .clear           (geometry_start),
@@ -516,7 +528,8 @@ module hzp_level_engine (
         .follower_pop    (queue_follower_pop[k]),
         .follower_valid  (queue_follower_valid[k]),
         .follower_data   (queue_follower_data[64*k +: 64]),
-        .freed           (queue_freed[k])
+        .freed           (queue_freed[k]),
+        .busy            (queue_busy[k])
       );
     end
   endgenerate
@@ -551,7 +564,7 @@ module hzp_level_engine (
       reg  [8:0] column;
 
       hzp_clock_gate u_position_gate (
-        .clock       (clock),
+        .clock       (stream_clock),
         .enable      (geometry_start | output_grant[k]),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -608,7 +621,7 @@ module hzp_level_engine (
 
   assign output_load = |output_grant;
 
-  always @(posedge clock) begin
+  always @(posedge stream_clock) begin
     if (reset) begin
       entry_valid <= 1'b0;
     end else if (output_load) begin
@@ -619,7 +632,7 @@ module hzp_level_engine (
   end
 
   hzp_clock_gate u_output_gate (
-    .clock       (clock),
+    .clock       (stream_clock),
     .enable      (output_load),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -633,6 +646,34 @@ module hzp_level_engine (
     entry_min <= selected_data[31:0];
     entry_max <= selected_data[63:32];
   end
+
+  // region gates
+  // A stream's ready covers its merge request, which adds only the priority
+  // among levels 3 to 9.
+  hzp_clock_gate u_stream_gate (
+    .clock       (clock),
+    .enable      (geometry_start | bound_valid | l1_release_valid | l2_release_valid | l3_release_valid
+                  | (|rb_valid) | (|hold_valid) | (|queue_busy) | entry_valid),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (stream_clock)
+  );
+
+  hzp_clock_gate u_l1_gate (
+    .clock       (clock),
+    .enable      (geometry_start | stream_ready[1] | l1_busy),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (l1_clock)
+  );
+
+  hzp_clock_gate u_upper_gate (
+    .clock       (clock),
+    .enable      (geometry_start | (|stream_ready[9:2]) | l2_busy | l3_busy),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (upper_clock)
+  );
 
   // outputs of the shared queue and pipeline modules that this instance does not need
   wire unused_outputs = &{1'b0, queue_room[0], queue_freed[9:1], queue_follower_valid[9], queue_follower_data[639:576],

@@ -30,7 +30,8 @@ module hzp_merge_pipe #(
   output wire [63:0]          write_data,
   output wire                 release_valid,
   output wire [3:0]           release_level,
-  output wire [63:0]          release_data
+  output wire [63:0]          release_data,
+  output wire                 busy
 );
 
   localparam [63:0] EMPTY = {32'h0000_0000, 32'hffff_ffff};
@@ -107,9 +108,11 @@ module hzp_merge_pipe #(
 
   // valids and memory enables
   // a memory enable is only set together with lookup_valid or merged_valid
+  assign busy = lookup_valid | update_valid | merge_valid | merged_valid | written_valid;
+
   hzp_clock_gate u_valid_gate (
     .clock       (clock),
-    .enable      (request_valid | lookup_valid | update_valid | merge_valid | merged_valid | written_valid),
+    .enable      (request_valid | busy),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clock (valid_clock)

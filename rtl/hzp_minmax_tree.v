@@ -12,7 +12,8 @@ module hzp_minmax_tree #(
 
   output reg                          bound_valid,
   output wire [31:0]                  bound_min,
-  output wire [31:0]                  bound_max
+  output wire [31:0]                  bound_max,
+  output wire                         busy
 );
 
   localparam LEVELS = (DECODE_LANES == 16) ? 4 : 3;
@@ -138,5 +139,8 @@ module hzp_minmax_tree #(
 
   assign bound_min = accumulator_min;
   assign bound_max = accumulator_max;
+
+  // a group or bound still in flight
+  assign busy = (|stage_valid) | bound_valid;
 
 endmodule

@@ -33,6 +33,9 @@ module hzp_readback (
   localparam PHASE_BOTTOM = 3'd4;
   localparam PHASE_DONE = 3'd5;
 
+  // every register of the unit sits behind the unit gate at the end
+  wire unit_clock;
+
   // job constants
   reg [8:0] columns_minus_one;
   reg [8:0] rows_minus_one;
@@ -40,7 +43,7 @@ module hzp_readback (
   wire job_clock;
 
   hzp_clock_gate u_job_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (job_start),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -97,7 +100,7 @@ module hzp_readback (
       assign selected = writeback & (writeback_level == level);
 
       hzp_clock_gate u_gate (
-        .clock       (clock),
+        .clock       (unit_clock),
         .enable      (selected | job_start),
         .reset       (reset),
         .test_enable (test_enable),
@@ -216,7 +219,7 @@ module hzp_readback (
   assign level_right = ~level_col_last[0] & (level_col_last < level_columns_minus_one);
 
   hzp_clock_gate u_s1_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (advance & g_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -311,7 +314,7 @@ module hzp_readback (
   end
 
   hzp_clock_gate u_s2_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (advance & s1_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -377,7 +380,7 @@ module hzp_readback (
   wire s3_clock;
 
   hzp_clock_gate u_s3_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (reserve),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -403,7 +406,7 @@ module hzp_readback (
   wire s4_clock;
 
   hzp_clock_gate u_s4_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (advance & s3_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -427,7 +430,7 @@ module hzp_readback (
   wire s5_clock;
 
   hzp_clock_gate u_s5_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (advance & s4_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -444,7 +447,7 @@ module hzp_readback (
   wire request_clock;
 
   hzp_clock_gate u_request_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (advance & s5_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -459,7 +462,7 @@ module hzp_readback (
   // grant state and valid bits
   // requesting stands in for grant, which settles only after the round robin
   hzp_clock_gate u_control_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (job_start | requesting | g_valid | s1_valid | s2_valid
                   | s3_valid | s4_valid | s5_valid | read_valid),
     .reset       (reset),
@@ -521,7 +524,7 @@ module hzp_readback (
       wire descriptor_clock;
 
       hzp_clock_gate u_gate (
-        .clock       (clock),
+        .clock       (unit_clock),
         .enable      (reserve & (descriptor_write == slot)),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -549,7 +552,7 @@ module hzp_readback (
   // free counts and burst tracking
   // beat_valid stands in for burst_done, which waits on the head decode
   hzp_clock_gate u_credit_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (job_start | requesting | s2_valid | beat_valid | (|popped)),
     .reset       (reset),
     .test_enable (test_enable),
@@ -588,7 +591,7 @@ module hzp_readback (
       hzp_return_fifo #(
         .DEPTH ((level == 0) ? 8 : 4)
       ) u_fifo (
-        .clock        (clock),
+        .clock        (unit_clock),
         .reset        (reset | job_start),
         .test_enable  (test_enable),
         .beat_valid   (beat_valid),
@@ -603,5 +606,15 @@ module hzp_readback (
       );
     end
   endgenerate
+
+  // unit gate, open for the control and credit gates' strobes
+  hzp_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (job_start | requesting | g_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid
+                  | read_valid | beat_valid | (|popped)),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (unit_clock)
+  );
 
 endmodule

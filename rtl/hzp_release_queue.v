@@ -17,7 +17,8 @@ module hzp_release_queue #(
   input  wire        follower_pop,
   output reg         follower_valid,
   output wire [63:0] follower_data,
-  output reg         freed
+  output reg         freed,
+  output wire        busy
 );
 
   localparam [INDEX_BITS:0] FULL = DEPTH;
@@ -47,6 +48,9 @@ module hzp_release_queue #(
   assign writer_pointer_next = writer_pointer + {{INDEX_BITS{1'b0}}, writer_pop};
   assign follower_pointer_next = follower_pointer + {{INDEX_BITS{1'b0}}, follower_take};
   assign allocated_next = allocated + {{INDEX_BITS{1'b0}}, reserve} - {{INDEX_BITS{1'b0}}, tail_advance};
+
+  // entries still to be read or freed, and the freed pulse
+  assign busy = writer_valid | follower_valid | tail_advance | freed;
 
   // pointers and reservation
   // freed is a one-cycle pulse, so it holds the gate open to fall back

@@ -205,6 +205,18 @@ module hzp_tile_rx #(
     end
   end
 
+  // beat side of the receiver, asleep until a beat can arrive
+  // port_load covers first_taken, whose request was made in the cycle before
+  wire beat_clock;
+
+  hzp_clock_gate u_beat_gate (
+    .clock       (clock),
+    .enable      (tile_tready_q | port_load | active | job_start | mask_update),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (beat_clock)
+  );
+
   // port registers, gated by registered tile_tready
   genvar word;
   generate
@@ -213,7 +225,7 @@ module hzp_tile_rx #(
       reg [31:0] data;
 
       hzp_clock_gate u_port_gate (
-        .clock       (clock),
+        .clock       (beat_clock),
         .enable      (tile_tready_q),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -245,7 +257,7 @@ module hzp_tile_rx #(
       reg [31:0] data;
 
       hzp_clock_gate u_window_gate (
-        .clock       (clock),
+        .clock       (beat_clock),
         .enable      (window_load),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -264,7 +276,7 @@ module hzp_tile_rx #(
   wire first_clock;
 
   hzp_clock_gate u_first_gate (
-    .clock       (clock),
+    .clock       (beat_clock),
     .enable      (request_first),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -296,7 +308,7 @@ module hzp_tile_rx #(
   endgenerate
 
   hzp_clock_gate u_group_gate (
-    .clock       (clock),
+    .clock       (beat_clock),
     .enable      (execute),
     .reset       (reset),
     .test_enable (test_enable),
@@ -345,7 +357,7 @@ module hzp_tile_rx #(
   wire position_clock;
 
   hzp_clock_gate u_position_gate (
-    .clock       (clock),
+    .clock       (beat_clock),
     .enable      (job_start | first_taken),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -406,7 +418,7 @@ module hzp_tile_rx #(
   wire tile_mask_clock;
 
   hzp_clock_gate u_position_mask_gate (
-    .clock       (clock),
+    .clock       (beat_clock),
     .enable      (mask_update),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -419,7 +431,7 @@ module hzp_tile_rx #(
   end
 
   hzp_clock_gate u_tile_mask_gate (
-    .clock       (clock),
+    .clock       (beat_clock),
     .enable      (first_taken),
     .reset       (1'b0),
     .test_enable (test_enable),

@@ -31,13 +31,16 @@ module hzp_writer (
 
   localparam DEPTH = 8;
 
+  // every register of the writer sits behind the unit gate at the end
+  wire unit_clock;
+
   // job constants
   reg [8:0] columns_minus_one;
 
   wire job_clock;
 
   hzp_clock_gate u_job_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (job_start),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -70,7 +73,7 @@ module hzp_writer (
   assign level_columns_minus_one = columns_minus_one >> entry_level;
 
   hzp_clock_gate u_a_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (accept),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -97,7 +100,7 @@ module hzp_writer (
   wire b_clock;
 
   hzp_clock_gate u_b_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (a_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -123,7 +126,7 @@ module hzp_writer (
   wire c_clock;
 
   hzp_clock_gate u_c_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (b_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -147,7 +150,7 @@ module hzp_writer (
   wire d_clock;
 
   hzp_clock_gate u_d_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (c_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -166,7 +169,7 @@ module hzp_writer (
   wire control_clock;
 
   hzp_clock_gate u_control_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (control_enable),
     .reset       (reset),
     .test_enable (test_enable),
@@ -200,7 +203,7 @@ module hzp_writer (
                   & (previous_level == d_level) & (previous_half == d_index[17:1]);
 
   hzp_clock_gate u_previous_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (d_valid),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -247,7 +250,7 @@ module hzp_writer (
       wire address_clock;
 
       hzp_clock_gate u_data_gate (
-        .clock       (clock),
+        .clock       (unit_clock),
         .enable      (accept & (data_pointer == slot)),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -255,7 +258,7 @@ module hzp_writer (
       );
 
       hzp_clock_gate u_address_gate (
-        .clock       (clock),
+        .clock       (unit_clock),
         .enable      (d_valid & (address_pointer == slot)),
         .reset       (1'b0),
         .test_enable (test_enable),
@@ -334,10 +337,8 @@ module hzp_writer (
   assign popped = {2'd0, issue_pair, issue & ~send_pair};
   assign allocated_next = allocated + {3'd0, accept} - popped;
 
-  // entry_ready rises by itself in the first cycle after reset, so its low
-  // state is part of the enable
   assign control_enable = accept | a_valid | b_valid | c_valid | d_valid | issue | response_valid
-                          | transfer_error | axi_error | job_start | ~entry_ready;
+                          | transfer_error | axi_error | job_start;
 
   always @(posedge control_clock) begin
     if (reset) begin
@@ -346,7 +347,7 @@ module hzp_writer (
       read_pointer <= 3'd0;
       allocated <= 4'd0;
       completed <= 4'd0;
-      entry_ready <= 1'b0;
+      entry_ready <= 1'b1;
     end else begin
       data_pointer <= data_pointer + {2'd0, accept};
       address_pointer <= address_pointer + {2'd0, d_valid};
@@ -373,7 +374,7 @@ module hzp_writer (
   wire history_clock;
 
   hzp_clock_gate u_history_gate (
-    .clock       (clock),
+    .clock       (unit_clock),
     .enable      (issue),
     .reset       (1'b0),
     .test_enable (test_enable),
@@ -399,5 +400,15 @@ module hzp_writer (
       axi_error <= transfer_error;
     end
   end
+
+  // unit gate, with write_valid standing in for issue
+  hzp_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (entry_valid | a_valid | b_valid | c_valid | d_valid | write_valid | response_valid
+                  | transfer_error | axi_error | job_start),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clock (unit_clock)
+  );
 
 endmodule
