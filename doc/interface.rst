@@ -986,6 +986,47 @@ in drain mode, whether or not a job was running. ``DRAINING`` reads 1.
 writes it only after ``CORE_RESET`` reads 0. No drain begins when both resets
 are asserted together.
 
+Ports while units sleep
+-----------------------
+
+Units without work stop their clocks (specification, section Power). No port
+shows it: a sleeping unit holds its registered outputs, and it wakes in the
+cycle in which it must act, so every cycle count in this document holds from
+idle as from a busy block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port
+     - While the logic behind it sleeps and wakes
+   * - ``tile_tready``
+     - Driven by a flop that runs in every cycle, as does the register of
+       ``tile_tvalid``. From idle it rises on the edge after the one that
+       registers ``tile_tvalid`` high, and the first beat is taken on the
+       edge after that, so the first beat after idle waits one cycle (section
+       Flow control). The port registers wake with ``tile_tready``.
+   * - ``tile_tdata``, ``tile_tuser``, ``tile_tlast``
+     - Not sampled while ``tile_tready`` is low.
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid`` and their
+       payloads
+     - The output registers and the logic behind ``m_axi_awready``,
+       ``m_axi_wready`` and ``m_axi_arready`` run in every cycle, so an offer
+       stays stable until it is accepted whether or not the writer or the
+       read-back unit sleeps.
+   * - ``m_axi_bready``, ``m_axi_rready``
+     - High in every cycle out of reset. A response or read beat is captured
+       in any cycle and wakes the writer or the read-back unit in the cycle
+       in which it is used.
+   * - ``ahb_*``, ``irq_done``
+     - The bus and status logic runs in every fabric cycle. The configuration
+       registers wake in the data phase of a write and add no wait state.
+
+The level-0 latency limit of 15 cycles (section Flow control) holds for the
+first tile after idle, because the decode lanes, the level engine and the
+writer wake in the cycle in which the tile's first group, its bound and its
+entry reach them.
+
 Where requests meet
 -------------------
 

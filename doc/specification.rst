@@ -435,7 +435,8 @@ fabric logic therefore leaves reset on the first edge at which the AHB master
 can start a transfer. The core sees the AHB reset through an ``hzp_sync`` as
 ``fabric_reset``. A clock gate whose registers have a reset ORs the domain's
 reset into its enable. A reset then reaches registers whose own enable is
-low.
+low. Every region gate (section Power) ORs the reset in as well, so a reset
+also reaches registers behind two gates.
 
 **Core reset alone.** Every core unit resets, except ``hzp_axi_tracker``. A
 running job is aborted and reports no done. While ``core_reset`` is high,
@@ -551,12 +552,13 @@ and configuration registers. The control state of the release queues, stream
 buffers and merge pipelines, of the read-back unit, of the writer and the
 tracker's counters has gates of its own, enabled by the strobes that can
 change it (push, pop, reserve, request, response and the stage valid bits).
-A register that can change with every strobe low, such as a ready that rises
-after reset or a pulse that falls, puts its own state into the enable. The
-synchronizers, the AHB registers, the job control, the tile receiver's
-handshake, the AXI port handshake registers and a few single flops stay
-ungated. ``scan_en`` opens every gate in scan shift. The synthesized netlist
-has 361 clock gates.
+A register that can change with every strobe low, such as a pulse that falls,
+puts its own state into the enable. The synchronizers, the AHB bus and status
+registers, the job control, the tile receiver's handshake and the AXI
+tracker's handshake registers stay ungated. Above these gates, region gates
+stop whole units at idle (section Region gates). ``scan_en`` opens every gate
+in scan shift. The synthesized netlist has 369 clock gates, 8 of them region
+gates.
 
 **Port registers.** The 512 data flops cannot take a gate enable from
 ``tile_tvalid``, which arrives 650 ps into the cycle. Their gate takes the
@@ -579,6 +581,167 @@ write request.
 move a cell to SLVT where a path needs it, limited to 25% of cells, or to RVT
 where slack allows, to save leakage. The placed design is 99.83% LVT and 0.17%
 RVT, with no SLVT.
+
+Region gates
+~~~~~~~~~~~~
+
+At idle in run R4 the trunk of the core clock tree, from the pin to the clock
+pins of 361 gates and 130 ungated flops, drew 1.76 mW in every cycle, 69% of
+the standard-cell power (power report, section Idle power). The data path is
+therefore divided into regions, each behind one more ``hzp_clock_gate`` whose
+output clocks the gates and registers of the region. At idle every region
+gate is shut, and the trunk reaches only the region gates and the logic that
+watches for work: the tile receiver's handshake, the job control, the AXI
+tracker, the crossings and the reset synchronizer. The tracker captures the B
+and R channels in every cycle and holds the AXI output registers, whose clock
+arrival the port budgets refer to, so it keeps its gates on the trunk. The
+level engine is split along its SRAM pairs: the level-1 pipeline with both
+level-1 banks, the level-2 and level-3-to-9 pipelines with ``u_l2`` and
+``u_l3up``, and the stream logic that feeds them and the writer.
+
+.. list-table:: Region gates
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Gate
+     - Registers behind it
+     - Enable (OR of)
+   * - ``u_tile_rx.u_beat_gate``
+     - port registers, window, first-beat registers, group index, expected
+       position and edge masks (28 gates)
+     - ``tile_tready_q``, ``port_load``, ``active``, ``job_start``,
+       ``mask_update``
+   * - ``u_decode_gate``
+     - the decode lanes and the min/max tree (37 gates), with every lane's
+       ``operand_valid`` and the tree's ``stage_valid``, ``stage_last``,
+       ``accumulator_open`` and ``bound_valid``
+     - ``group_valid``, any ``stage_valid`` bit, ``bound_valid``
+   * - ``u_level_engine.u_stream_gate``
+     - child sequencers, hold buffers, bound buffer and release queues, entry
+       positions, entry register and ``entry_valid`` (79 gates)
+     - ``geometry_start``, ``bound_valid``, the release valid of each merge
+       pipeline, any ``rb_valid``, any hold-buffer valid, any queue's busy
+       flag, ``entry_valid``
+   * - ``u_level_engine.u_l1_gate``
+     - level-1 merge pipeline, the SRAM clock gates of ``u_l1_bank0`` and
+       ``u_l1_bank1``, level-1 scoreboard (27 gates)
+     - ``geometry_start``, the level-1 stream's ready, the pipeline's busy
+       flag
+   * - ``u_level_engine.u_upper_gate``
+     - level-2 and level-3-to-9 merge pipelines, the SRAM clock gates of
+       ``u_l2`` and ``u_l3up``, their scoreboards (34 gates)
+     - ``geometry_start``, the ready of any stream of levels 2 to 9, either
+       pipeline's busy flag
+   * - ``u_readback.u_unit_gate``
+     - the whole read-back unit (83 gates)
+     - ``job_start``, ``requesting``, the valids ``g_valid``, ``s1_valid`` to
+       ``s5_valid`` and ``read_valid``, ``beat_valid``, any return-buffer pop
+   * - ``u_writer.u_unit_gate``
+     - the whole writer (24 gates)
+     - ``entry_valid``, ``a_valid`` to ``d_valid``, ``write_valid``,
+       ``response_valid``, ``transfer_error``, ``axi_error``, ``job_start``
+   * - ``u_ahb_regs.u_config_gate`` (``fabric_clk``)
+     - ``SIZE``, ``RECT_COLS``, ``RECT_ROWS``, ``BASE_LO(k)`` and
+       ``BASE_HI(k)`` (23 gates)
+     - ``phase_write``
+
+A pipeline's busy flag is the OR of its five stage valids. A queue's busy
+flag is the OR of its writer and follower valids, its tail advance and its
+``freed`` pulse.
+
+**Enables.** A region gate must be open in every cycle in which a gate below
+it is enabled, including the cycle in which that enable first rises, and in
+every cycle in which a register below it without a gate of its own can
+change. Each region enable is therefore the OR of the strobes that open the
+gates below it, or of registered signals that those strobes imply:
+
+* Beat side: the port, window and first-beat gates open only with
+  ``tile_tready_q``. ``first_taken`` needs ``port_first``, a request made in
+  the previous cycle while ``tile_tready_q`` was high, so ``port_load`` is
+  high with it. The group gate opens on ``first_taken`` or ``active``, the
+  position gate on ``job_start`` or ``first_taken``, the tile-mask gate on
+  ``first_taken`` and the position-mask gate on ``mask_update``.
+* Decode: the operand gates open on ``group_valid``. Every lane's
+  ``operand_valid`` and the tree's first ``stage_valid`` bit are loaded from
+  ``group_valid`` with the same clock and reset, so they are equal, and the
+  sample, tree-level and accumulator gates open only with a ``stage_valid``
+  bit. The stage registers change only while ``group_valid`` or a
+  ``stage_valid`` bit is high, ``accumulator_open`` only with the root's
+  valid, and ``bound_valid`` rises from the root's valid and falls while it
+  is high.
+* Streams: a sequencer moves only on an issue, which takes a child from a
+  queue (its follower valid) or from a hold buffer (its valid). A hold buffer
+  takes data only with ``rb_valid`` and gives it only with its own valid. A
+  queue's control gate opens on the clear at ``geometry_start``, a reservation
+  (an issue, or ``bound_valid`` for the bound buffer), a push (``bound_valid``
+  or a release valid), a pop (its writer or follower valid), its tail advance
+  and ``freed``. The entry register and the positions move on a grant, which
+  needs a writer valid or ``bound_valid``, and ``entry_valid`` falls only
+  while it is high.
+* Merge regions: a pipeline's request is its stream's issue. A level-1 or
+  level-2 issue equals the stream's ready, and a level 3 to 9 issue is a
+  ready that no higher level outranks, so the OR of the readies covers every
+  request. The pipeline's other gates open on its stage valids, each SRAM
+  enable is registered together with ``lookup_valid`` or ``merged_valid``,
+  and the scoreboard gates open on the lookup and update valids and on
+  ``geometry_start``.
+* Read-back: the enable is the union of the enables of the unit's control and
+  credit gates. Each other gate of the unit opens on a strobe that this union
+  holds: a context on a writeback (``s2_valid``) or ``job_start``, a stage on
+  the valid before it, a descriptor slot on a reservation (``s2_valid``) and
+  a return buffer on ``beat_valid`` or its pop.
+* Writer: the enable of the writer's control gate, with ``accept`` replaced by
+  ``entry_valid`` and ``issue`` by ``write_valid``, since an accept needs
+  ``entry_valid`` and an issue needs ``write_valid``. The stage, slot,
+  pairing and history gates open on ``accept``, a stage valid or ``issue``.
+* Configuration: a configuration register is written only in the data phase
+  of a write, while ``phase_write`` is high.
+
+No enable uses a port within the cycle. Each comes from registers of its own
+region, or from output registers of its neighbours (``bound_valid``,
+``rb_valid``, ``entry_valid``, ``job_start``, ``geometry_start`` and the
+tracker's captured response and read beat behind ``response_valid``,
+``transfer_error`` and ``beat_valid``), through a few levels of logic.
+``tile_tvalid`` still reaches only ``valid_seen`` and the ``tile_tready``
+flop.
+
+**Wake-up.** Each enable holds the strobe that opens the first gate below it
+after idle, so a region gate opens in the same cycle as the first gate below
+it and no cycle at the ports moves. After idle, the first beat offered raises
+``valid_seen``, ``tile_tready`` rises on the next edge and opens the beat
+gate, the port registers take the beat at the edge after, and
+``group_valid`` opens the decode gate in the cycle in which it opens the
+lanes' operand gates. ``bound_valid`` then opens the stream gate, the
+level-1 ready the level-1 gate, and ``entry_valid`` the writer. A job start
+opens the read-back unit, the writer and the beat side, and
+``geometry_start`` two cycles later the level engine. A write response or
+read beat captured by the tracker opens the writer or the read-back unit in
+the cycle in which it is used, as before. The tile rate, the level-0 latency
+and the wait states of a configuration write during the start handshake are
+therefore unchanged.
+
+**Reset.** A region gate ORs the domain's reset into its enable, as every gate
+does (``core_reset``, and the AHB reset for ``u_config_gate``), so the
+synchronous reset reaches every register below it. The readies of the hold
+buffers (``in_ready``) and of the writer (``entry_ready``) reset high, to the
+value that they used to take in the first cycle after reset, because a ready
+that rises with every strobe low would need a term of its own in the
+enables. Neither takes a transfer during the reset, because the return
+buffers and the entry register in front of them are reset as well.
+
+**Scan.** ``scan_en`` opens the region gates as it opens every other gate, so
+in scan shift every flop behind a region gate is clocked through open
+gates.
+
+**Idle.** In ``test=idle`` (a job started and no tile offered) every region
+enable is low throughout the power window: no beat, group or bound is in
+flight, the bound buffer and the queues are empty, the full rectangle leaves
+nothing to read back once the read contexts have finished, the writer holds
+no entry and expects no response, and the AHB bus is idle. The trunk of
+``core_clk`` then reaches the seven core region gates, the 24 unit gates of
+``hzp_cfg_cdc``, ``hzp_job_ctrl`` and ``hzp_axi_tracker`` and the 62 ungated
+flops of the core, against 336 gates and 93 flops before the region gates.
+Synthesis also leaves 37 ungated flops on ``fabric_clk``.
 
 Floorplan and clocking
 ----------------------
@@ -768,8 +931,9 @@ flop it passes, and a chain of odd length (every chain except chain 0) delivers
 its data inverted at ``scan_out``. No chain ends on a synchronizer's first
 stage, because that flop's output may be metastable in function and must load
 only the second stage, not a port wire. In scan shift (``scan_en`` = 1,
-``scan_mode`` = 1) both clocks run at 10 ns, every clock gate is open and
-``core_rst_n`` reaches the core without the synchronizer. The scan ports stand
+``scan_mode`` = 1) both clocks run at 10 ns, every clock gate (region gates
+included) is open and ``core_rst_n`` reaches the core without the
+synchronizer. The scan ports stand
 in the RTL with outputs tied low and are listed as inserted.
 
 Verification
