@@ -1189,6 +1189,17 @@ read-back entry is level-7 column 0 and that level 7 has at least three
 written columns. With 1,000 cycles of latency the read returned before the
 third release and the mutant passed, so the latency is part of the case.
 
+With the region gates (section Region gates) the draw over all modules
+catches 29 of 30 and the control draw 19 of 20, the level-9 bit above being
+the control survivor. The survivor over all modules is the enable of
+``u_decode_gate`` stuck at 1, which keeps the gate open in every cycle. No
+output can show it. Each register behind the gate takes, at every edge that
+the mutant adds, the value that it already holds, because the enable covers
+every gate below it and every cycle in which an ungated register of the
+region can change. Only the clock power differs, and the testbench works at
+the ports. The equivalence proof that would set the mutant aside did not
+finish on the whole design, so it is counted as a survivor.
+
 Sizes and margins
 -----------------
 
