@@ -19,11 +19,17 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-if {[llength $unrouted] > 0} {
+# A database before routing is measured only when placement estimates are
+# asked for, to judge the clock tree at its own stage.
+set estimate [expr {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "placement"}]
+if {$estimate} {
+  puts "placement estimate: [llength $unrouted] of $nets signal nets have no wires"
+} elseif {[llength $unrouted] > 0} {
   puts "FAIL routing: [llength $unrouted] of $nets signal nets have no wires, first [lindex $unrouted 0]"
   exit 1
+} else {
+  puts "routed signal nets $nets"
 }
-puts "routed signal nets $nets"
 
 # Instances get plain names because escaped names with brackets and dots
 # come out of the simulator's dump in a form that STA does not match.
@@ -38,6 +44,17 @@ close $names
 
 write_db $work/design.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/netlist.v
+
+# parasitics estimated from placement, with the flow's wire settings
+if {$estimate} {
+  foreach library $::env(POWER_LIBERTY) {
+    read_liberty $library
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $work/design.spef
+  exit 0
+}
 
 # parasitics of the routed wires, with the platform's extraction rules
 define_process_corner -ext_model_index 0 X

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/power_ratio.sh [routed database.odb]
+#        POWER_PARASITICS=placement scripts/power_ratio.sh <placed database.odb>
 #        scripts/power_ratio.sh --reuse    (power from the activity and parasitics of the last run)
 set -euo pipefail
 
@@ -45,7 +46,7 @@ fi
 
 source=${1:-$root/build/flow/results/asap7/coot_hzp/base/6_final.odb}
 if [[ $source != *.odb ]] || [ ! -f "$source" ]; then
-  echo "FAIL no routed database $source"
+  echo "FAIL no database $source"
   exit 1
 fi
 source=$(cd "$(dirname "$source")" && pwd)/$(basename "$source")
@@ -53,15 +54,6 @@ echo "power_ratio: $source"
 rm -f "$work/source.txt" "$work/design.odb" "$work/design.spef" "$work/netlist.v" "$work"/*.window
 sha256sum "$source" | cut -c1-64 > "$work/source.sha256"
 sha256sum "$root/tb/coot_hzp_tb.sv" | cut -c1-64 > "$work/bench.sha256"
-
-# power netlist with plain instance names, and its extracted parasitics
-POWER_SOURCE=$source POWER_WORK=$work \
-  openroad -exit -no_splash -threads 4 "$root/scripts/power_netlist.tcl" > "$work/netlist.log" 2>&1 || true
-if [ ! -s "$work/design.spef" ]; then
-  grep '^FAIL' "$work/netlist.log" || echo "FAIL no power netlist or parasitics (see $work/netlist.log)"
-  exit 1
-fi
-echo "$source" > "$work/source.txt"
 
 # libraries of the typical corner
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -71,6 +63,15 @@ for vt in LVT RVT SLVT; do
     libraries+=($(ls "$nldm"/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib*))
   done
 done
+
+# power netlist with plain instance names, and its extracted parasitics
+POWER_SOURCE=$source POWER_WORK=$work POWER_LIBERTY="${libraries[*]} $FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" \
+  openroad -exit -no_splash -threads 4 "$root/scripts/power_netlist.tcl" > "$work/netlist.log" 2>&1 || true
+if [ ! -s "$work/design.spef" ]; then
+  grep '^FAIL' "$work/netlist.log" || echo "FAIL no power netlist or parasitics (see $work/netlist.log)"
+  exit 1
+fi
+echo "$source" > "$work/source.txt"
 
 # simulation models: cell functions from Liberty, clock gates written here
 # because Liberty gives them as a state table

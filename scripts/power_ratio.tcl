@@ -41,6 +41,10 @@ read_db $design
 read_sdc $::env(POWER_SDC)
 
 # extracted wires of the routed database
+set parasitics "extracted from the routed database (rcx_patterns.rules)"
+if {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "placement"} {
+  set parasitics "estimated from placement (not routed)"
+}
 if {![file exists $spef] || [file size $spef] == 0} {
   fail "parasitics $spef are missing or empty"
 }
@@ -287,7 +291,7 @@ set channel [open $::env(POWER_JSON) w]
 puts $channel "{"
 foreach {key value} [list design $design source $::env(POWER_SOURCE_NAME) \
     source_sha256 $::env(POWER_SOURCE_SHA) bench_sha256 $::env(POWER_BENCH_SHA) \
-    corner "TT 0.7 V 25 C" parasitics "extracted from the routed database (rcx_patterns.rules)"] {
+    corner "TT 0.7 V 25 C" parasitics $parasitics] {
   puts $channel "  \"$key\": \"$value\","
 }
 foreach run $runs {
