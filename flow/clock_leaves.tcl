@@ -10,7 +10,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_limit [expr {$::env(CTS_LEAF_SPAN_UM) * $dbu}]
+set leaf_limit [expr {$::env(CTS_LEAF_SPLIT_UM) * $dbu}]
 set leaf_buffer $::env(CTS_LEAF_SPLIT_BUFFER)
 
 set wide {}

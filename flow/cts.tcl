@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# leaves below the gates, and the nets left to the tree builder
+source [file join [file dirname [info script]] gate_leaves.tcl]
+
 # a buffer at every input port
 # The scan stitch after global placement joins each scan input straight to its
 # first flop, and scan_en and scan_mode keep a few loads on the pin, so each
@@ -61,5 +64,5 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 detailed_placement

@@ -9,3 +9,6 @@ unset_case_analysis [get_ports scan_en]
 # scan_en is static in each mode and held by case analysis at sign-off, so its
 # own paths are left out
 set_false_path -from [get_ports scan_en]
+
+# repair bounds every net's fanout, as placement did
+set_max_fanout $::env(MAX_FANOUT) [current_design]

@@ -9,6 +9,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(FLOW_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder makes the trunk from the clock pins to the gates, the
+# region gates and the ungated flops. The pre hook builds the buffers below
+# every gate and names the trunk's nets (-clk_nets).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
   -dont_use_dummy_load
 # Repair works on placement and global-route estimates, so it aims a little
@@ -17,14 +20,34 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 export CTS_SNAPSHOTS = 1
-export CTS_LEAF_SPAN_UM = 40
-export CTS_LEAF_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
+
+# leaves below the gates (specification, Floorplan and clocking): loads in fF
+# that each size drives within a 60 ps edge at SS
+export CTS_LEAF_SINKS = 20
+export CTS_LEAF_SPAN_UM = 20
+export CTS_LEAF_BUFFERS = BUFx4_ASAP7_75t_L 18.0 BUFx5_ASAP7_75t_L 22.7 BUFx6f_ASAP7_75t_L 28.1 BUFx8_ASAP7_75t_L 34.7 \
+  BUFx12_ASAP7_75t_L 49.8
+export CTS_GATE_SIZES = ICGx1_ASAP7_75t_L 4.8 ICGx2_ASAP7_75t_L 9.6 ICGx3_ASAP7_75t_L 14.2 ICGx4_ASAP7_75t_L 18.7 \
+  ICGx5_ASAP7_75t_L 22.7
+export CTS_GATE_SPAN_UM = 60
+export CTS_GATE_LEAVES = 6
+export CTS_REGION_SINKS = 8
+export CTS_REGION_SPAN_UM = 30
+export CTS_WIRE_CAP_FF_PER_UM = 0.17
+# after the tree: every gate within the edge target, and early gates padded
+# to the median arrival of the gates' flops
+export CTS_EDGE_PS = 60
+export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_PAD_PS = 50
+# ungated leaves of the trunk wider than this are split after the tree
+export CTS_LEAF_SPLIT_UM = 40
+export CTS_LEAF_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 
 # global route
-# Repair on global-route estimates leaves slew 10% under the limit: in runs S3
-# and S6 the extracted slew of one buffered net came out 0.1 to 2.7 ps over
-# the 320 ps that repair had met exactly.
-export SLEW_MARGIN = 10
+# Repair keeps the slew margin of placement (config.mk): in runs S3 and S6 the
+# extracted slew of one buffered net came out 0.1 to 2.7 ps over the 320 ps
+# that repair had met exactly, and in R3 a net left at 0 margin by placement
+# reached 0.325 ns.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

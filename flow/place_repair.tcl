@@ -3,7 +3,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 
 # placement stays legal, SRAMs included; check_placement stops the run otherwise

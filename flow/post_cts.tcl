@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# wide leaves of the trunk, gate sizes and arrival balance
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # tree figures before repair
 # A failed report must not cost the tree, so each is caught.
 foreach step {report_clock_buffers {report_clock_slack tree}} {
@@ -21,16 +25,16 @@ if { [catch report_clock_arrivals latencies] } {
 
 report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew}
 
-# wide leaves, then scan hops inside leaf clock nets
-source [file join [file dirname [info script]] clock_leaves.tcl]
+# scan hops inside leaf clock nets
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # setup and hold repair with the tree
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
+# Mirroring is left out: from identical placements it turned three cells
+# differently in two checkouts in other folders (run D2).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

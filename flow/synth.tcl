@@ -55,4 +55,8 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
+# The netlist carries no source paths. The database keeps them, and a
+# checkout in another folder then built a slightly different layout.
+setattr -unset src
+setattr -mod -unset src
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
