@@ -4,7 +4,10 @@ Coot-HZP design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Rows DR-1 to DR-17 are their findings. Rows DR-18 to
 DR-23 are cases from a second review of the plan. Rows DR-24 and DR-25 are
-changes made to the RTL after layout, each with the case that called for it. Each row gives the failing
+changes made to the RTL after layout, each with the case that called for it.
+Rows DR-26 to DR-29 are the findings of a review of the region gates
+(specification, Region gates) by a reviewer who had only the requirements
+and the changed plan. Each row gives the failing
 case, its severity, the fix taken into the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 ``test=`` argument. Runs S5, P5, B2 and W1 are those of the specification,
@@ -248,3 +251,42 @@ section Measured results.
        falls) puts that state into the enable.
      - all twelve bench runs, the four-state reset check, the idle power run
        on the routed layout (run R1)
+   * - DR-26
+     - moderate
+     - With the region gates, 335 gates stand below a region gate, whose clock
+       pin is earlier than their flops by its own delay and its subtree. The
+       read-back unit gate takes its enable from the registers behind R4's
+       worst setup path (+12.0 ps at SS), and the plan gave no budget for any
+       region enable, nor said how the port registers on the trunk stay
+       within 50 ps of a mean set by flops two gates deep.
+     - The clock plan (Floorplan and clocking) now builds one buffer level
+       below every gate and region gate and pads early gates to the median
+       arrival, so flops on the trunk and below region gates arrive together.
+       The region enables are timed with the tree and repaired like every
+       other path.
+     - run C8 (tree stage, port registers within 13.7 ps of the mean),
+       run R5 (tree and global route, worst region-enable slack in its record)
+   * - DR-27
+     - minor
+     - The interface said that the first beat after idle waits one cycle. It
+       is taken on the second edge after the one that first samples
+       ``tile_tvalid`` high, as before the region gates.
+     - Text corrected in the interface (Flow control and Ports while units
+       sleep).
+     - ``test=idle`` and ``test=workload`` (latency 14 cycles for every
+       format, unchanged)
+   * - DR-28
+     - minor
+     - The region gates section counted 361 gates and 130 flops on the core
+       trunk, which are both clocks' figures, and said that every gate ORs in
+       its domain's reset, which the port, window, data and configuration
+       gates do not.
+     - Both statements corrected.
+     - none needed (text)
+   * - DR-29
+     - minor
+     - ``u_config_gate`` ORs the AHB reset pin into its enable, against the
+       rule that no enable uses a port within the cycle.
+     - The exception is named with its budget: the pin has 2.0 ns of input
+       delay on a 4 ns period.
+     - ``fabric_clk`` setup at every stage of run R5

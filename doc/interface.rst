@@ -555,8 +555,8 @@ beat of its first tile. The one exception is the drain after a core reset
 (section Drain).
 
 ``tile_tready`` rises from idle only after the block has registered
-``tile_tvalid`` high. The first beat after idle therefore waits at least one
-cycle.
+``tile_tvalid`` high. The first beat after idle is therefore taken on the
+second rising edge after the one that first samples ``tile_tvalid`` high.
 A beat is taken no earlier than one cycle before the first decode group that
 needs it. At 16 lanes a tile occupies the lanes for four cycles whatever its
 format, so the sustained rate is one tile per four cycles, and back-to-back
@@ -1004,8 +1004,8 @@ idle as from a busy block.
      - Driven by a flop that runs in every cycle, as does the register of
        ``tile_tvalid``. From idle it rises on the edge after the one that
        registers ``tile_tvalid`` high, and the first beat is taken on the
-       edge after that, so the first beat after idle waits one cycle (section
-       Flow control). The port registers wake with ``tile_tready``.
+       edge after that (section Flow control). The port registers wake with
+       ``tile_tready``.
    * - ``tile_tdata``, ``tile_tuser``, ``tile_tlast``
      - Not sampled while ``tile_tready`` is low.
    * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid`` and their

@@ -585,8 +585,9 @@ RVT, with no SLVT.
 Region gates
 ~~~~~~~~~~~~
 
-At idle in run R4 the trunk of the core clock tree, from the pin to the clock
-pins of 361 gates and 130 ungated flops, drew 1.76 mW in every cycle, 69% of
+At idle in run R4 the trunks of both clock trees, from the pins to the clock
+pins of 361 gates and 130 ungated flops (336 and 93 of them on the core
+clock), drew 1.76 mW in every cycle, 69% of
 the standard-cell power (power report, section Idle power). The data path is
 therefore divided into regions, each behind one more ``hzp_clock_gate`` whose
 output clocks the gates and registers of the region. At idle every region
@@ -697,7 +698,9 @@ gates below it, or of registered signals that those strobes imply:
 * Configuration: a configuration register is written only in the data phase
   of a write, while ``phase_write`` is high.
 
-No enable uses a port within the cycle. Each comes from registers of its own
+No enable of the core clock uses a port within the cycle. The one port term
+is the AHB reset pin, which ``u_config_gate`` ORs into its enable within
+the 2.0 ns input budget of the AHB port on a 4 ns period. Each core enable comes from registers of its own
 region, or from output registers of its neighbours (``bound_valid``,
 ``rb_valid``, ``entry_valid``, ``job_start``, ``geometry_start`` and the
 tracker's captured response and read beat behind ``response_valid``,
@@ -721,7 +724,8 @@ and the wait states of a configuration write during the start handshake are
 therefore unchanged.
 
 **Reset.** A region gate ORs the domain's reset into its enable, as every gate
-does (``core_reset``, and the AHB reset for ``u_config_gate``), so the
+whose registers have a reset does (``core_reset``, and the AHB reset for
+``u_config_gate``), so the
 synchronous reset reaches every register below it. The readies of the hold
 buffers (``in_ready``) and of the writer (``entry_ready``) reset high, to the
 value that they used to take in the first cycle after reset, because a ready
@@ -878,40 +882,93 @@ Each pitch holds one VDD and one VSS strap. The M6 to M7 and M8 to M9 via
 arrays use cut pitches of 0.078 and 0.114 um, because the tool's default
 arrays break the deck's via spacing rules on those layers.
 
-The core clock enters on the east edge. Its tree is one balanced tree of
-BUFx12 buffers from the pin to every clock gate, SRAM clock gate and ungated
-flop, with a subtree of its own below each gate. The tree builder clusters
-the leaves at its default size (20 sinks) and diameter, and the flow then
-splits every leaf net whose sinks span more than 40 um into two halves, each
-behind a BUFx12 at its centre. The figures that set these choices come from
-runs S2, C3 and the trials on the S2 placement (run C3 record):
+The core clock enters on the east edge. Its tree is derived from the edge
+at the clock pins. The clock-pin limit is 60 ps at TT, and the tree is built
+for 60 ps at SS, where the library's edges are about one and a half times
+those at TT, which leaves about 20 ps for wire resistance and extraction.
+The table gives the load that each cell drives within that edge, read from
+the SS Liberty tables of the platform at an input edge of 40 ps. A flop's
+clock pin is 0.46 fF, a gate's 2.13 fF, and clock wire on M5 0.17 fF per um.
 
-- Clock pins must stay within 60 ps of slew at TT. In S2 the worst pin
-  (81.6 ps, ``u_l3up_pipe.fetch_level[0]_reg``) sat on a gated leaf 69 um
-  across, and the widest leaves of ``u_l3up_pipe`` and ``u_tree`` spanned up
-  to 88 um, while the mean leaf spans 11.7 um and carries 9.7 sinks. On such
-  a leaf the wire sets the slew, so a larger driver helps little, and a split
-  halves the wire that each buffer drives. The bound of 40 um is a little over
-  three mean leaves. Smaller clusters (12 sinks, 30 um) gave more levels and a
-  worse leaf (88.9 ps estimated at placement), and were dropped.
-- BUFx12 drives every level. In S2 a BUFx12 with 17.4 fF of load gave a
-  30.0 ps edge at SS, and with 30.1 fF 42.5 ps.
-- No dummy loads. The tree builder added 1,427 in C2 to even out leaf loads,
-  and without them the register arrival spread at SS stayed within 3 ps of
-  C2's (76.0 ps against 79.5), while every one of them switched in every
-  cycle of its branch.
-- Clock gates are placed with their enable logic, and no gate is split. A
-  gate's own subtree puts its clock pin one to three buffers (about 30 to
-  100 ps at SS) ahead of its flops, and the enable path loses that lead. A
-  split gate would move the gating point to the leaves and add ungated load
-  to the tree that runs at idle, against the idle power target. The only
-  enable paths that the lead binds are those of the read-back return-buffer
-  slot gates, which repair keeps above 20 ps.
+.. list-table:: Load within a 60 ps edge at SS
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Cell
+     - Load (fF)
+     - Input (fF)
+     - Use
+   * - BUFx4
+     - 18.0
+     - 0.53
+     - leaf of up to 20 flops within 20 um
+   * - BUFx5, BUFx6f, BUFx8
+     - 22.7, 28.1, 34.7
+     - 0.61, 1.16, 0.82
+     - larger leaves, gate clusters below a region gate
+   * - BUFx12
+     - 49.8
+     - 1.16
+     - trunk
+   * - ICGx1 to ICGx5
+     - 4.8, 9.6, 14.2, 18.7, 22.7
+     - 2.13
+     - gates, sized by the buffers that they drive
+
+The tree has three parts:
+
+- **Leaves.** The flops of each gate are cut into clusters of at most 20
+  within 20 um, each behind one buffer at its centre. Such a cluster carries
+  about 9 fF of clock pins and 6 to 8 fF of wire, within a BUFx4. The load is
+  estimated as the pins plus the half perimeter, lengthened by the square
+  root of the sinks over 1.5, and the smallest buffer that drives it is
+  taken. In run R4 the tree builder's H-tree gave a gate of 9 flops three
+  BUFx12 and a gate of 64 flops nine, because it splits every net at least
+  once and stops at 15 sinks, so 2,339 BUFx12 served 16,628 gated flops.
+- **Gates.** Each gate drives the inputs of its leaf buffers and the wire
+  between them, and is sized from ICGx1 to ICGx5 by that load. A gate whose
+  flops span more than 60 um, or would need more than six leaves, is copied:
+  each copy shares the enable and the test enable and serves one part, at
+  the cost of a few more loads on the enable. A region gate drives the clock
+  pins of the gates below it in the same way, in clusters of at most eight
+  within 30 um behind one buffer each.
+- **Trunk.** The tree builder builds only the trunk, from each clock pin to
+  the region gates, the gates that stay on it and the ungated flops
+  (``-clk_nets``), in BUFx12. Its leaves carry up to 15 gate clock pins
+  (32 fF) with 16 to 34 um of wire, which is beyond a BUFx8.
+
+A compact gate could drive its flops itself, up to 18.7 fF from an ICGx4,
+and save the leaf buffer of about a third of the gates. Its flops would
+then be clocked about 40 ps before those of a gate with a buffer level, and
+that skew would return as hold repair, so every gate keeps one buffer
+level. A flop below a gate on the trunk still stands one gate and one buffer
+deep, and one below a region gate two of each, about 80 ps later. After the
+tree, every gate is upsized until its output edge is within 60 ps at SS, and
+a gate whose flops arrive on average more than 25 ps before the median of
+all gates gets BUFx4 pad buffers (about 50 ps each) between its output and
+its leaves. The pads sit where the clock is already gated, so they are still
+while their gate is shut.
+
+The other rules of the tree stand:
+
+- Leaves of the trunk whose ungated flops span more than 40 um are split, each
+  part behind a BUFx6f at its centre.
+- No dummy loads. The tree builder added 1,427 in run C2 to even out leaf
+  loads, and without them the register arrival spread at SS stayed within
+  3 ps of C2's (76.0 ps against 79.5), while every one of them switched in
+  every cycle of its branch.
+- Clock gates are placed with their enable logic. A gate's own buffer level
+  puts its clock pin about 60 to 80 ps ahead of its flops, and the enable
+  path loses that lead. The only enable paths that the lead binds are those
+  of the read-back return-buffer slot gates, which repair keeps above 20 ps.
 - The SRAM clock gates are ICGx4, because an ICGx1 gives the SRAM clock pin a
   235 ps edge (run C1).
 - Scan chains are ordered after the tree, so that consecutive flops share a
   leaf net wherever the chain allows. In C3 that cut the hops between leaves
   from 10,591 to 2,697, and the chains grew from 26.4 to 42.8 mm.
+
+The settings are those of ``flow/layout.mk`` (``CTS_*``). Runs C4 to C8 and
+R5 give the figures that decided them.
 
 Port registers of every interface must sit within 5% of the period (50 ps)
 of the tree's mean arrival, which is the reference of the port budgets. The
