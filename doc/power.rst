@@ -50,6 +50,13 @@ default ``6_final.odb`` of the flow and otherwise the database given in
      - a job configured and started, no tiles offered, ``tile_tready`` low
      - 2,000 ns, from 50 core cycles after the start
 
+With ``POWER_PARASITICS=placement`` the same steps measure a database before
+routing, with parasitics estimated from placement as the flow estimates
+them, so that a clock tree can be judged at its own stage. On the tree
+database of run R4 that gave 17.58 mW at full rate and 2.59 mW at idle,
+against 17.99 and 2.54 mW routed and extracted. Such figures are estimates
+and are marked as such in the JSON record.
+
 The clock tree group holds every cell whose outputs all belong to the clock
 network: buffers, inverters, the clock gates and the tree's dummy loads. The
 sequential group holds the flip-flops with their clock pins, and the

@@ -50,27 +50,8 @@ foreach net [$block getNets] {
   }
 }
 
-proc leaf_span {group} {
-  set xs [lmap item $group {lindex $item 1}]
-  set ys [lmap item $group {lindex $item 2}]
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-proc leaf_parts {group limit} {
-  if { [llength $group] < 2 || [leaf_span $group] <= $limit } {
-    return [list $group]
-  }
-  set xs [lmap item $group {lindex $item 1}]
-  set ys [lmap item $group {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set group [lsort -integer -index $axis $group]
-  set middle [expr {[llength $group] / 2}]
-  concat [leaf_parts [lrange $group 0 [expr {$middle - 1}]] $limit] \
-    [leaf_parts [lrange $group $middle end] $limit]
-}
-
+# The cut is that of the leaves below the gates (gate_leaves.tcl, sourced
+# before the tree), with no limit on the count.
 set split 0
 foreach entry $wide {
   lassign $entry name width height
@@ -83,7 +64,7 @@ foreach entry $wide {
     lassign [$iterm getAvgXY] found x y
     lappend located [list "[[$iterm getInst] getName]/CLK" $x $y]
   }
-  set parts [leaf_parts $located $leaf_limit]
+  set parts [gate_leaf_parts $located [llength $located] $leaf_limit]
   set part 0
   foreach group $parts {
     # One name at a time: a list of names loses the escapes of their brackets,

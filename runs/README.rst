@@ -265,6 +265,83 @@ SRAMs where a run recorded it.
      - 14,928
      - 93,321
      - ``r4_release.rst``
+   * - D1
+     - global route, clean checkout of 7682cef in a folder of R3's name length
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``d1_repeatability.rst``
+   * - D2
+     - global route, clean checkout of 7682cef in a longer folder
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``d1_repeatability.rst``
+   * - C4
+     - clock tree alone, release flow on R3's placement
+     - not run (no repair)
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``c8_clock_tree.rst``
+   * - C5
+     - clock tree alone, own leaves on R3's placement
+     - not run (no repair)
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``c8_clock_tree.rst``
+   * - C6
+     - clock tree alone, region RTL, builder below region gates
+     - not run (no repair)
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``c8_clock_tree.rst``
+   * - C7
+     - clock tree alone, region RTL, release flow
+     - not run (no repair)
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``c8_clock_tree.rst``
+   * - C8
+     - clock tree alone, region RTL, flow of ce77619
+     - not run (no repair)
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``c8_clock_tree.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

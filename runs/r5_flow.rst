@@ -1,0 +1,82 @@
+Run R5: the flow of release 1.2 through global route
+=====================================================
+
+R5 is ``make grt`` from a clean clone of commit ce77619: the region gates in
+the RTL, the clock tree of run C8, repair bounded at 40 loads and 100 um of
+wire with a 15% slew margin, no mirroring and no source paths in the
+netlist. It was run to judge the new flow past the tree before a release
+run, and is not a sign-off run.
+
+Placement
+---------
+
+Global placement took 12 minutes. The repair after it found 394 nets over
+40 loads, 32 wires over 100 um and 3 slew misses, and inserted 1,999
+buffers in 427 nets (+2.6% of cell area), the scan enable's tree among them.
+The wire bound made that repair take 14 minutes, against about one minute
+without it, so the next commit (4bd4af4) dropped the wire bound. Setup after
+placement was -2.7 ps at SS with ideal clocks (TNS -33.2 ps), against +8.2 ps
+in R3.
+
+.. code-block:: text
+
+   [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+   [INFO RSZ-0035] Found 394 fanout violations.
+   [INFO RSZ-0037] Found 32 long wires.
+   [INFO RSZ-0038] Inserted 1999 buffers in 427 nets.
+   Took 857 seconds: source /work/r5/flow/place_resize.tcl
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   gate leaves: 353 gates, 8 region gates, 123 copies
+   gate arrivals: core_clk, 423 gates from 247.8 to 396.1 ps, 68 padded up to 364.6 ps
+   arrival core_clk   slow  registers  16247 min  296.0 mean  370.1 max  416.0 spread 120.1 ps
+   arrival core_clk   fast  registers  16247 min  173.2 mean  213.4 max  243.5 spread  70.4 ps
+   worst flop clock pin slew, all corners: 53.4 ps at gen_lane[4].u_lane.operand_valid_reg/CLK
+   slack repaired core_clk slow setup 20.0 at u_readback.g_return[0].u_fifo.g_slot[2].u_gate.u_icg/ENA
+   slack repaired core_clk slow hold 5.7 at u_level_engine.u_l1_scoreboard.g_bank[14].g_slot[232].g_used.parity_reg/SI
+   slack repaired core_clk fast hold 4.8 at u_cfg_cdc.cfg_base[267]_reg/SI
+   [INFO RSZ-0032] Inserted 4732 hold buffers.
+
+Before repair the tree stage missed setup by 186 ps at SS, mostly on the
+read-back return buffers and their slot-gate enables, and on the enable of a
+copy of a region gate (``gateclone_region7_5/ENA``, the worst endpoint at
+-51.9 ps at one point of the repair).
+Repair met every path with the 20 ps margin. The port registers sat within
+23.8 ps of their clock's mean arrival. The 4,732 hold buffers are 1,091 more
+than at the same stage of R3, the cost of the spread (120 ps against 94).
+
+Power at the tree stage, ``make power`` with ``POWER_PARASITICS=placement``
+on the repaired tree database, estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Standard-cell power (mW)
+     - Full rate
+     - Quarter rate
+     - Idle
+   * - R3's tree database (release 1.1)
+     - 17.58
+     - 6.51 (37.1%)
+     - 2.59 (14.7%)
+   * - R5
+     - 14.95
+     - 4.73 (31.6%)
+     - 0.90 (6.0%)
+   * - R5 clock tree: trunk, gates, behind the gates, ungated leaves
+     - 0.36, 0.53, 2.14, 0.28
+     - 0.36, 0.21, 0.68, 0.28
+     - 0.36, 0.03, 0.00, 0.28
+
+Global route
+------------
+
+Not yet recorded.
+
+What was not run: detailed routing, the final stage, extraction, sign-off,
+and the second checkout in another folder.

@@ -24,12 +24,30 @@ stage (threshold ECO, extraction, report and GDS) ran again on R3's routed
 database. R3 itself gave SIGNOFF FAIL on one net's slew at FF (0.3254 ns
 against 0.32), which the threshold ECO of 181d580 mends by moving the net's
 loads to a threshold with smaller inputs. Release 1.0 (commit 0f6693b, run
-R1) was not signed off.
+R1) was not signed off. Release 1.1 builds from its own commit:
+`git checkout 181d580 && make signoff`.
+
+**Release 1.2 is in progress and not signed off.** Main after 181d580 adds
+region clock gates that stop the clock trunk at idle, a clock tree derived
+from the clock-pin slew target, fanout bounds where nets are formed, and
+flow changes for a repeatable database. These were judged at the clock tree
+stage (runs C8 and R5) and by run R5 through global route, not by `make
+signoff`. The figures of the targets table remain those of release 1.1.
+
+| Standard-cell power at TT after the tree stage's repair, placement parasitics (estimates) | 1.1 (R3's tree database, as R4's) | main (run R5, commit ce77619) | 1.2 target |
+|---|---|---|---|
+| full rate | 17.58 mW | 14.95 mW | at most 16.0 mW |
+| idle | 2.59 mW (14.7%) | 0.90 mW (6.0%) | at most 10% |
+| quarter rate | 6.51 mW (37.1%) | 4.73 mW (31.6%) | at most 37% |
+| clock tree at full rate / idle | 6.21 / 2.32 mW | 3.31 / 0.67 mW | |
+| hold buffers at the tree stage | 3,641 | 4,732 | |
+
+Routed and extracted, R4 gave 17.99 mW, 14.1% and 36.6% (doc/power.rst).
 
 ## Targets and results
 
-Figures come from run R4, the release run of commit 181d580. Runs are
-described in `runs/`.
+Figures come from run R4, the release run of commit 181d580 (release 1.1),
+and were not measured again on main. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,15 +74,26 @@ described in `runs/`.
 
 ## Closed and open
 
-Closed: the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree with every leaf within 40 um, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Every check of the sign-off command passes on the release layout (R4), the lock included. Own checks that pass: clock report, scan flush and reset X-check with their fault tests, floorplan, Vt mix and gated share, the power ratios and their fault test, the views, the integration trial (all eight slack figures within 0.1 ps of sign-off) and its fault test.
+Closed in release 1.1 (R4): the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Every check of the sign-off command passed on the release layout (R4), the lock included, and every own check with its fault test.
+
+Done on main for release 1.2, not yet signed off:
+
+- Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29). The bench passes unchanged with the same figures, coverage stays at 99.79% of lines and 99.46% of branches, and mutants are 29 of 30 and 19 of 20.
+- The clock tree is derived from the 60 ps clock-pin edge (specification, Floorplan and clocking) and built by `flow/gate_leaves.tcl` and `flow/clock_balance.tcl`; run C8 records it against R4's tree.
+- Repair bounds fanout at 40 loads with a 15% slew margin where nets are formed, the scan enable included.
+- Mirroring is left out and the netlist carries no source paths: runs D1 and D2 found that the checkout's folder decided between R1's and R3's databases through the mirroring step.
+- `make power` judges a tree-stage database with placement parasitics (`POWER_PARASITICS=placement`).
+- CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
 Open:
 
-- The read-back setup path (`descriptor_read` into a return-buffer slot gate) keeps 12.0 ps at SS against the 20 ps aimed at for it. Setup is met. The head-descriptor register in the read-back unit that would shorten it has not been taken.
-- R4 reran only the final stage in R3's checkout. R3 and R1 routed differently from identical logs up to the clock tree (global route inserted 1,602 hold buffers against 1,601), a difference whose cause was not traced, so a fresh checkout of this commit is not proven to repeat R4's database. The slew at FF, the one miss of R3, had 7.5 ps of margin after the ECO and 2 ps in R1.
-- One control mutant survives (the level-9 queue pointer bit), argued in the specification.
-- `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads). They were left as run, since any change to the script reruns the final stage.
-- CI takes about 32 minutes against the 20 that it aims at. The flow through placement takes about 29 of them and is needed by the floorplan and early sign-off checks.
+- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met only as tree-stage estimates (run C8), and setup, hold, slew, IR drop and the rest were not measured on the new design.
+- Run R5 (flow of ce77619 through global route) is the only run of the new flow past the tree; see its record for what it showed. Its placement still had a 100 um wire bound that the next commit dropped.
+- The tree's register arrivals spread 124 ps at SS in C8 against 94 ps in R4's tree; a second padding pass was not tried.
+- The read-back setup path (`descriptor_read` into a return-buffer slot gate) kept 12.0 ps at SS in R4 against the 20 ps aimed at for it. The head-descriptor register that would shorten it has not been taken.
+- Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
+- CI takes 27 to 29 minutes against the 20 that it aims at. The function sign-off alone takes 20 minutes, most of it in compiling the locked testbench, and the flow through detailed placement about 27.
+- `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), left as run.
 
 The release bars were judged too: `signoff run signoff/coot_hzp.toml --release` on R4's layout, with `runs/signoff.csv` as committed, gave SIGNOFF PASS (29 checks passed, the record's 32 figures within their bars).
 
