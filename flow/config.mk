@@ -56,13 +56,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
-# Repair aims 15% under the slew limit and at 40 loads a net, so that the
+# Repair aims 15% under the slew limit and at 30 loads a net, so that the
 # extracted slew keeps about 0.30 ns at every corner without a threshold
-# move. At 20 loads the scan enable alone took 1,793 buffers, and a bound of
-# 100 um of wire took 14 minutes of repair (run R5), so wire is left to the
-# slew and capacitance limits.
+# move. The repair after global placement took 69 s and 4,117 buffers at 20
+# loads, 68 s and 2,803 buffers at 30, and 603 s at 40. A bound of 100 um of
+# wire took 14 minutes (run R5), so wire is left to the slew and capacitance
+# limits.
 export SLEW_MARGIN = 15
-export MAX_FANOUT = 40
+export MAX_FANOUT = 30
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_detail.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
