@@ -1550,7 +1550,9 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 Figures that only synthesis, layout and the testbench can give, with the run
-that gave each.
+that gave each. Runs up to R4 precede the region gates and the clock tree of
+section Floorplan and clocking; runs C8 and R5 are the first of that design,
+up to global route, and it has no sign-off run yet.
 
 .. list-table::
    :header-rows: 1

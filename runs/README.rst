@@ -342,6 +342,17 @@ SRAMs where a run recorded it.
      - not recorded
      - not recorded
      - ``c8_clock_tree.rst``
+   * - R5
+     - global route, clean checkout of ce77619
+     - +20.3 (global route)
+     - 0
+     - +9.0 slow, -5.4 fast (one endpoint)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - 95,665
+     - ``r5_flow.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

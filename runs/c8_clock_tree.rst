@@ -151,6 +151,6 @@ What was not run: timing repair, global route and hold buffers on any of
 these trials (R5 runs the flow of ce77619 through global route), TT
 clock-pin edges (the edges above are the worst over SS and FF, which bounds
 TT), and a second padding pass, which might tighten the 124 ps. C6 to C8
-stand on a placement with a fanout bound of 20; the committed flow bounds
-fanout at 40. C5's worst edge was measured before the leaf splits that the
+stand on a placement with a fanout bound of 20; the flow now bounds fanout
+at 30. C5's worst edge was measured before the leaf splits that the
 flow runs.

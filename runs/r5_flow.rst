@@ -14,7 +14,9 @@ Global placement took 12 minutes. The repair after it found 394 nets over
 40 loads, 32 wires over 100 um and 3 slew misses, and inserted 1,999
 buffers in 427 nets (+2.6% of cell area), the scan enable's tree among them.
 The wire bound made that repair take 14 minutes, against about one minute
-without it, so the next commit (4bd4af4) dropped the wire bound. Setup after
+without it, so the next commit (4bd4af4) dropped the wire bound. In CI the
+repair at 40 loads alone then took 603 s, against 68 s at 30 loads, and
+commit e103972 bounds fanout at 30. Setup after
 placement was -2.7 ps at SS with ideal clocks (TNS -33.2 ps), against +8.2 ps
 in R3.
 
@@ -76,7 +78,28 @@ on the repaired tree database, estimates:
 Global route
 ------------
 
-Not yet recorded.
+Global routing took 20 minutes, against 46 in R3, with no overflow (24.6%
+of the resources used, M2 51%) and 697,265 um of wire against 665,390. Repair
+inserted 803 hold buffers, against 1,602 in R3.
 
-What was not run: detailed routing, the final stage, extraction, sign-off,
-and the second checkout in another folder.
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 697265 um
+   [INFO RSZ-0032] Inserted 803 hold buffers.
+   slack routed core_clk slow setup 20.3 at u_readback.g_return[6].u_fifo.g_slot[1].u_gate.u_icg/ENA
+   slack routed core_clk slow hold 9.0 at u_level_engine.u_l1_pipe.merge_chain_reg/SI
+   slack routed core_clk fast hold -5.4 at gen_lane[13].u_lane.operand_delta[9]_reg/D
+   violators routed fast setup 0 hold 1
+   arrival core_clk   slow  registers  16247 min  304.5 mean  389.5 max  446.1 spread 141.6 ps
+   worst flop clock pin slew, all corners: 59.5 ps at u_level_engine.g_queue[9].u_queue.g_entry[0].entry_data[25]_reg/CLK
+
+Setup keeps its 20 ps margin. One hold path at FF misses by 5.4 ps on
+global-route estimates, which the final threshold ECO is there to mend. The
+register spread grew from 120 to 142 ps at SS with global-route parasitics,
+and the worst clock-pin edge reached 59.5 ps at SS, which is within the
+60 ps limit that applies at TT, but leaves no room at SS.
+
+What was not run: the final stage, extraction, sign-off, ``make power`` on a
+routed database, and the second checkout in another folder. Detailed
+routing was started after these lines were written; its outcome is in the
+runs table if it finished.

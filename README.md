@@ -80,15 +80,15 @@ Done on main for release 1.2, not yet signed off:
 
 - Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29). The bench passes unchanged with the same figures, coverage stays at 99.79% of lines and 99.46% of branches, and mutants are 29 of 30 and 19 of 20.
 - The clock tree is derived from the 60 ps clock-pin edge (specification, Floorplan and clocking) and built by `flow/gate_leaves.tcl` and `flow/clock_balance.tcl`; run C8 records it against R4's tree.
-- Repair bounds fanout at 40 loads with a 15% slew margin where nets are formed, the scan enable included.
+- Repair bounds fanout at 30 loads with a 15% slew margin where nets are formed, the scan enable included.
 - Mirroring is left out and the netlist carries no source paths: runs D1 and D2 found that the checkout's folder decided between R1's and R3's databases through the mirroring step.
 - `make power` judges a tree-stage database with placement parasitics (`POWER_PARASITICS=placement`).
 - CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
 Open:
 
-- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met only as tree-stage estimates (run C8), and setup, hold, slew, IR drop and the rest were not measured on the new design.
-- Run R5 (flow of ce77619 through global route) is the only run of the new flow past the tree; see its record for what it showed. Its placement still had a 100 um wire bound that the next commit dropped.
+- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met only as tree-stage estimates (runs C8 and R5), and extracted setup and hold, slew, IR drop and the rest were not measured on the new design.
+- Run R5 (flow of ce77619) is the only run of the new flow past the tree: at global route, setup +20.3 ps at SS, one hold endpoint at -5.4 ps at FF, no overflow, 803 hold buffers (R3: 1,602), and a worst clock-pin edge of 59.5 ps at SS. Its placement repair still had a 100 um wire bound and 40 loads a net, which later commits changed to no wire bound and 30 loads.
 - The tree's register arrivals spread 124 ps at SS in C8 against 94 ps in R4's tree; a second padding pass was not tried.
 - The read-back setup path (`descriptor_read` into a return-buffer slot gate) kept 12.0 ps at SS in R4 against the 20 ps aimed at for it. The head-descriptor register that would shorten it has not been taken.
 - Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
