@@ -92,7 +92,7 @@ Open:
 - The tree's register arrivals spread 124 ps at SS in C8 against 94 ps in R4's tree; a second padding pass was not tried.
 - The read-back setup path (`descriptor_read` into a return-buffer slot gate) kept 12.0 ps at SS in R4 against the 20 ps aimed at for it. The head-descriptor register that would shorten it has not been taken.
 - Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
-- CI takes 27 to 29 minutes against the 20 that it aims at. The function sign-off alone takes 20 minutes, most of it in compiling the locked testbench, and the flow through detailed placement about 27.
+- CI took 21 minutes on e103972 against the 20 that it aims at. The flow through detailed placement ends last (20:49), and the function sign-off takes 17 to 20 minutes on its own, most of it in compiling the locked testbench.
 - `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), left as run.
 
 The release bars were judged too: `signoff run signoff/coot_hzp.toml --release` on R4's layout, with `runs/signoff.csv` as committed, gave SIGNOFF PASS (29 checks passed, the record's 32 figures within their bars).
@@ -123,7 +123,7 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (27 to 29 minutes from a clean clone on a shared machine, set by the flow) |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (21 minutes from a clean clone of e103972 with an empty HOME, 14 steps passed, while a detailed route ran beside it) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
 | `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (54 minutes after the layout in run R4; run R3 took 3 hours 38 minutes from a clean checkout) |
