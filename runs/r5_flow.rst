@@ -99,7 +99,17 @@ register spread grew from 120 to 142 ps at SS with global-route parasitics,
 and the worst clock-pin edge reached 59.5 ps at SS, which is within the
 60 ps limit that applies at TT, but leaves no room at SS.
 
+Scan flush
+----------
+
+``scripts/scan_flush.py`` on the netlist of R5's global-route database, with
+the chains as the tree stage ordered them, shifted a pattern through all 16
+chains, so ``scan_en`` opens every region gate and every gate below one:
+
+.. code-block:: text
+
+   chain 15: length 511 inversion 1, 830 bits checked
+   SCAN FLUSH PASS: 16 chains, 1340 cycles
+
 What was not run: the final stage, extraction, sign-off, ``make power`` on a
-routed database, and the second checkout in another folder. Detailed
-routing was started after these lines were written; its outcome is in the
-runs table if it finished.
+routed database, and the second checkout in another folder.
