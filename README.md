@@ -78,7 +78,7 @@ Closed in release 1.1 (R4): the RTL at 16 lanes with the control state gated and
 
 Done on main for release 1.2, not yet signed off:
 
-- Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29). The bench passes unchanged with the same figures, coverage stays at 99.79% of lines and 99.46% of branches, and mutants are 29 of 30 and 19 of 20.
+- Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29). The bench passes unchanged with the same figures, coverage stays at 99.79% of lines and 99.46% of branches, mutants are 29 of 30 and 19 of 20, the reset X-check passes, and the scan flush passes through all 16 chains on R5's global-route netlist.
 - The clock tree is derived from the 60 ps clock-pin edge (specification, Floorplan and clocking) and built by `flow/gate_leaves.tcl` and `flow/clock_balance.tcl`; run C8 records it against R4's tree.
 - Repair bounds fanout at 30 loads with a 15% slew margin where nets are formed, the scan enable included.
 - Mirroring is left out and the netlist carries no source paths: runs D1 and D2 found that the checkout's folder decided between R1's and R3's databases through the mirroring step.
