@@ -343,12 +343,12 @@ SRAMs where a run recorded it.
      - not recorded
      - ``c8_clock_tree.rst``
    * - R5
-     - global route, clean checkout of ce77619
-     - +20.3 (global route)
+     - final stage (GDS), clean checkout of ce77619, no sign-off
+     - +20.1 (extracted, final ECO's timer)
      - 0
-     - +9.0 slow, -5.4 fast (one endpoint)
+     - +5.0 (extracted, after the final ECO)
      - 0
-     - not run
+     - 0 (router)
      - not recorded
      - not recorded
      - 95,665

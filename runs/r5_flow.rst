@@ -1,7 +1,8 @@
-Run R5: the flow of release 1.2 through global route
-=====================================================
+Run R5: the flow of release 1.2 to GDS
+======================================
 
-R5 is ``make grt`` from a clean clone of commit ce77619: the region gates in
+R5 is ``make grt``, ``make route`` and ``make layout`` from a clean clone of
+commit ce77619: the region gates in
 the RTL, the clock tree of run C8, repair bounded at 40 loads and 100 um of
 wire with a 15% slew margin, no mirroring and no source paths in the
 netlist. It was run to judge the new flow past the tree before a release
@@ -99,6 +100,57 @@ register spread grew from 120 to 142 ps at SS with global-route parasitics,
 and the worst clock-pin edge reached 59.5 ps at SS, which is within the
 60 ps limit that applies at TT, but leaves no room at SS.
 
+Detailed route
+--------------
+
+Detailed routing took 52 minutes at 8 threads and ended with no violation
+(5 after the fourth iteration, 0 after the fifth), 532,401 um of wire
+(R4: 523,889 um) and 1,009,756 vias.
+
+Final stage and power
+---------------------
+
+The final stage's threshold ECO timed the routed database with extracted
+parasitics: hold rose from -3.0 to +5.0 ps by 184 threshold moves, setup
+stayed at +20.1 ps, and its slew step found no slow edge, so no net relied on
+a threshold move for its slew. The flow's own drop analysis gave 7.05 mV on
+VDD and 7.48 mV on VSS (1.1% and 1.2% of 0.63 V).
+
+.. code-block:: text
+
+   hold before: -3.0 ps, setup before: 20.1 ps
+   slew round 1: 0 drivers of slow edges, 0 cells moved
+   hold after: 5.0 ps, setup after: 20.1 ps, 184 cells moved
+
+``make power`` on the final database (routed, extracted at TT, the bench's
+three runs passing on its netlist):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Standard-cell power (mW)
+     - Full rate
+     - Quarter rate
+     - Idle
+   * - R4 (release 1.1)
+     - 17.99
+     - 6.58 (36.6%)
+     - 2.54 (14.1%)
+   * - R5
+     - 15.05
+     - 4.73 (31.4%)
+     - 0.87 (5.8%)
+   * - R5 clock tree: trunk, gates, behind the gates, ungated leaves
+     - 0.33, 0.52, 2.11, 0.28
+     - 0.33, 0.21, 0.67, 0.28
+     - 0.33, 0.03, 0.00, 0.28
+
+.. code-block:: text
+
+   PASS idle/full standard-cell power 5.8% is within 15.0%, margin 9.2 points
+   PASS quarter/full standard-cell power 31.4% is within 40.0%, margin 8.6 points
+
 Scan flush
 ----------
 
@@ -111,5 +163,4 @@ chains, so ``scan_en`` opens every region gate and every gate below one:
    chain 15: length 511 inversion 1, 830 bits checked
    SCAN FLUSH PASS: 16 chains, 1340 cycles
 
-What was not run: the final stage, extraction, sign-off, ``make power`` on a
-routed database, and the second checkout in another folder.
+What was not run: sign-off and the second checkout in another folder.

@@ -31,18 +31,16 @@ R1) was not signed off. Release 1.1 builds from its own commit:
 region clock gates that stop the clock trunk at idle, a clock tree derived
 from the clock-pin slew target, fanout bounds where nets are formed, and
 flow changes for a repeatable database. These were judged at the clock tree
-stage (runs C8 and R5) and by run R5 through global route, not by `make
-signoff`. The figures of the targets table remain those of release 1.1.
+stage (run C8) and by run R5 to GDS with `make power` on its routed
+database, not by `make signoff`. The figures of the targets table remain those of release 1.1.
 
-| Standard-cell power at TT after the tree stage's repair, placement parasitics (estimates) | 1.1 (R3's tree database, as R4's) | main (run R5, commit ce77619) | 1.2 target |
+| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | main (run R5, commit ce77619, no sign-off) | 1.2 target |
 |---|---|---|---|
-| full rate | 17.58 mW | 14.95 mW | at most 16.0 mW |
-| idle | 2.59 mW (14.7%) | 0.90 mW (6.0%) | at most 10% |
-| quarter rate | 6.51 mW (37.1%) | 4.73 mW (31.6%) | at most 37% |
-| clock tree at full rate / idle | 6.21 / 2.32 mW | 3.31 / 0.67 mW | |
-| hold buffers at the tree stage | 3,641 | 4,732 | |
-
-Routed and extracted, R4 gave 17.99 mW, 14.1% and 36.6% (doc/power.rst).
+| full rate | 17.99 mW | 15.05 mW | at most 16.0 mW |
+| idle | 2.54 mW (14.1%) | 0.87 mW (5.8%) | at most 10% |
+| quarter rate | 6.58 mW (36.6%) | 4.73 mW (31.4%) | at most 37% |
+| clock tree at full rate / idle | 6.16 / 2.27 mW | 3.24 / 0.64 mW | |
+| hold buffers at the tree stage / global route | 3,641 / 1,602 (R3) | 4,732 / 803 | |
 
 ## Targets and results
 
@@ -87,8 +85,8 @@ Done on main for release 1.2, not yet signed off:
 
 Open:
 
-- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met only as tree-stage estimates (runs C8 and R5), and extracted setup and hold, slew, IR drop and the rest were not measured on the new design.
-- Run R5 (flow of ce77619) is the only run of the new flow past the tree: at global route, setup +20.3 ps at SS, one hold endpoint at -5.4 ps at FF, no overflow, 803 hold buffers (R3: 1,602), and a worst clock-pin edge of 59.5 ps at SS. Its placement repair still had a 100 um wire bound and 40 loads a net, which later commits changed to no wire bound and 30 loads.
+- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met on R5's routed database (ce77619, whose placement repair differs slightly from main's) but not in a release run, and sign-off's own setup, hold, slew, IR drop and the rest were not run on the new design.
+- Run R5 (flow of ce77619) is the only run of the new flow past the tree: no overflow, no routing violation, and after the final ECO on extracted parasitics setup +20.1 ps and hold +5.0 ps, with no net needing a threshold move for slew. Its worst clock-pin edge was 59.5 ps at SS on global-route parasitics. Its placement repair still had a 100 um wire bound and 40 loads a net, which later commits changed to no wire bound and 30 loads.
 - The tree's register arrivals spread 124 ps at SS in C8 against 94 ps in R4's tree; a second padding pass was not tried.
 - The read-back setup path (`descriptor_read` into a return-buffer slot gate) kept 12.0 ps at SS in R4 against the 20 ps aimed at for it. The head-descriptor register that would shorten it has not been taken.
 - Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
