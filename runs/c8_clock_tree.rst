@@ -148,7 +148,7 @@ against 3,641 at the same stage of R3. The wider spread costs about 1,100
 hold buffers there (record ``r5_flow.rst``).
 
 What was not run: timing repair, global route and hold buffers on any of
-these trials (R5 runs the flow of ce77619 through global route), TT
+these trials (R5 runs the flow of ce77619 to GDS), TT
 clock-pin edges (the edges above are the worst over SS and FF, which bounds
 TT), and a second padding pass, which might tighten the 124 ps. C6 to C8
 stand on a placement with a fanout bound of 20; the flow now bounds fanout
