@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] report_clock.tcl]
 
-# port budgets against the built tree
-# SDC_FILE is not set in this stage, so the constraints come by their own name.
+# The tree is timed with propagated clocks from here on. The port budgets'
+# reference register is chosen once the tree is final and estimated (see
+# flow.sdc), just ahead of repair.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # wide leaves of the trunk, gate sizes and arrival balance
@@ -28,6 +29,11 @@ report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew}
 # scan hops inside leaf clock nets
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
+
+# port budgets against the built tree
+# SDC_FILE is not set in this stage, so the constraints come by their own name.
+set ::flow_parasitics_set 1
+source $::env(FLOW_SDC)
 
 # setup and hold repair with the tree
 set_dont_use $::env(DONT_USE_CELLS)

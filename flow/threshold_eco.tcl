@@ -7,7 +7,6 @@
 # where the setup slack through them keeps its margin, and the driver of a
 # slow edge to the next faster one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
 
 # Extraction rewrites the routed wires that it reads, and a database written
 # from the same session lost 17 M2 shapes in its GDS (run S4). The parasitics
@@ -15,14 +14,34 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set corners {slow fast}
 set spef $::env(OBJECTS_DIR)/threshold_eco.spef
 if { $::env(THRESHOLD_STEP) eq "extract" } {
+  load_design 6_1_fill.odb 6_1_fill.sdc
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit
 }
+
+# The mend reads the extracted parasitics ahead of the constraints, so that
+# the port budgets' reference register is chosen on them, as sign-off
+# chooses it (see flow.sdc). Otherwise this is the flow's load_design.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+set ::flow_parasitics_set 1
+read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
 set_propagated_clock [all_clocks]
+foreach clock {core_clk fabric_clk} {
+  if { ![info exists ::clock_arrival::chosen] || [llength [array names ::clock_arrival::chosen $clock,*]] != 1 } {
+    error "no single reference register for the port budgets of $clock"
+  }
+  puts "port budgets of $clock count from [lindex [split [lindex [array names ::clock_arrival::chosen $clock,*] 0] ,] 1]"
+}
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_target $::env(HOLD_SLACK_MARGIN)
