@@ -88,37 +88,53 @@ proc balance_gate_means {} {
   return $means
 }
 
-# Early gates are padded up to the median of the gates' means, once, with the
-# delay of one pad buffer taken from the library's table at a light load.
+# Early gates are padded up to the median of the gates' means. A pad is
+# counted at its delay from the library's table at the light load of the next
+# pad (run R5: 23 ps at SS once extracted; counting it at 50 ps left the AXI
+# output registers 67 ps before the mean). Gates within the tolerance are
+# left alone, and the rounds repeat on the new arrivals, since the last pad of
+# a gate drives its leaves and is slower than the rest.
 set pad_cell $::env(CTS_PAD_BUFFER)
 set pad_delay $::env(CTS_PAD_PS)
+set pad_tolerance $::env(CTS_PAD_TOLERANCE_PS)
 set pads 0
-dict for {clock means} [balance_gate_means] {
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set padded 0
-  dict for {name mean} $means {
-    set count [expr {int(($target - $mean) / $pad_delay + 0.5)}]
-    if { $count < 1 } {
-      continue
+set targets [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set added 0
+  dict for {clock means} [balance_gate_means] {
+    set sorted [lsort -real [dict values $means]]
+    if { ![dict exists $targets $clock] } {
+      dict set targets $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
     }
-    set inst [$block findInst $name]
-    set net [[$inst findITerm GCLK] getNet]
-    set box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $pad_cell -location $location \
-        -buffer_name clockpad_$pads -net_name clockpad_net_$pads
-      incr pads
+    set target [dict get $targets $clock]
+    set padded 0
+    dict for {name mean} $means {
+      if { $target - $mean <= $pad_tolerance } {
+        continue
+      }
+      set count [expr {max(1, int(($target - $mean) / $pad_delay + 0.5))}]
+      set inst [$block findInst $name]
+      set net [[$inst findITerm GCLK] getNet]
+      set box [$inst getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $pad_cell -location $location \
+          -buffer_name clockpad_$pads -net_name clockpad_net_$pads
+        incr pads
+        incr added
+      }
+      incr padded
     }
-    incr padded
+    puts [format "gate arrivals: round %d, %s, %d gates from %.1f to %.1f ps, %d padded up to %.1f ps" $round \
+      $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $padded $target]
   }
-  puts [format "gate arrivals: %s, %d gates from %.1f to %.1f ps, %d padded up to %.1f ps" $clock \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $padded $target]
+  estimate_parasitics -placement
+  if { $added == 0 } {
+    break
+  }
 }
 puts "gate arrivals: $pads pad buffers"
-estimate_parasitics -placement
 foreach {clock means} [balance_gate_means] {
   set sorted [lsort -real [dict values $means]]
   puts [format "gate arrivals: %s after padding, %.1f to %.1f ps" $clock [lindex $sorted 0] [lindex $sorted end]]

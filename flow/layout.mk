@@ -38,7 +38,8 @@ export CTS_WIRE_CAP_FF_PER_UM = 0.17
 # to the median arrival of the gates' flops
 export CTS_EDGE_PS = 60
 export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_PAD_PS = 50
+export CTS_PAD_PS = 23
+export CTS_PAD_TOLERANCE_PS = 25
 # ungated leaves of the trunk wider than this are split after the tree
 export CTS_LEAF_SPLIT_UM = 40
 export CTS_LEAF_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
