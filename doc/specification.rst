@@ -945,9 +945,13 @@ level. A flop below a gate on the trunk still stands one gate and one buffer
 deep, and one below a region gate two of each, about 80 ps later. After the
 tree, every gate is upsized until its output edge is within 60 ps at SS, and
 a gate whose flops arrive on average more than 25 ps before the median of
-all gates gets BUFx4 pad buffers (about 50 ps each) between its output and
-its leaves. The pads sit where the clock is already gated, so they are still
-while their gate is shut.
+all gates gets BUFx4 pad buffers between its output and its leaves, counted
+at 23 ps each at SS and added over up to three rounds until the gate reaches
+the median. The pads sit where the clock is already gated, so they are still
+while their gate is shut. Run R5 counted a pad at 50 ps, added one round
+only, and left the AXI tracker's output registers, whose gates hang straight
+on the trunk, up to 67.6 ps before the mean at SS once extracted: 161 of the
+981 port registers of ``core_clk`` missed the 50 ps below.
 
 The other rules of the tree stand:
 
@@ -971,8 +975,20 @@ The settings are those of ``flow/layout.mk`` (``CTS_*``). Runs C4 to C8 and
 R5 give the figures that decided them.
 
 Port registers of every interface must sit within 5% of the period (50 ps)
-of the tree's mean arrival, which is the reference of the port budgets. The
+of the tree's mean arrival, which is the reference of the port budgets.
+Sign-off counts as a port register every register that a port reaches
+through logic (981 on ``core_clk``), not only those next to the pins. The
 fabric clock has a small tree of its own in the west strip.
+
+The constraints refer the port budgets to the register nearest the mean
+arrival, chosen when a session reads them; a later reading keeps the first
+choice. Each stage from the tree on therefore reads them only once wire
+parasitics are present: the tree stage after balancing and estimation, the
+later stages after a placement estimate, and the final threshold ECO after
+the extracted parasitics. Until run R5 the stages chose on cell delays
+alone, and the register chosen stood far enough from the extracted mean at
+FF that repair met input hold paths that sign-off missed by 7.5 ps
+(``tile_tvalid`` into ``u_tile_rx.valid_seen_reg``).
 
 Scan
 ----

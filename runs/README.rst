@@ -353,6 +353,17 @@ SRAMs where a run recorded it.
      - not recorded
      - 95,665
      - ``r5_flow.rst``
+   * - S7
+     - sign-off's timing, layout and logic checks on R5
+     - +20.1 (sign-off, extracted)
+     - 0
+     - -7.5 at FF (15 input endpoints)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``s7_r5_signoff.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
