@@ -60,6 +60,7 @@ proc balance_gate_means {} {
       continue
     }
     set times {}
+    set feeds_gates 0
     set nets [list $net]
     while { [llength $nets] > 0 } {
       set next {}
@@ -73,6 +74,8 @@ proc balance_gate_means {} {
           set name [string map [list "\\" ""] "[$load getName]/[[$iterm getMTerm] getName]"]
           if { [regexp {^(BUF|INV)} $master] } {
             lappend next [[$load findITerm Y] getNet]
+          } elseif { [string match ICG* $master] } {
+            set feeds_gates 1
           } elseif { [dict exists $arrivals $name] } {
             lassign [dict get $arrivals $name] clock time
             lappend times $time
@@ -81,7 +84,10 @@ proc balance_gate_means {} {
       }
       set nets $next
     }
-    if { [llength $times] > 0 } {
+    # A region gate and its copies are left alone: a pad there would delay
+    # every gate below them too (a first trial of the rounds padded the
+    # level engine's stream gate and put its stream buffers 96 ps late).
+    if { [llength $times] > 0 && !$feeds_gates } {
       dict set means $clock [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
   }
