@@ -4,7 +4,8 @@ Run S7: sign-off's timing, layout and logic checks on R5
 S7 is ``signoff run signoff/coot_hzp.toml --only timing,layout,logic`` on
 the final database of run R5 (clean clone of ce77619), run to see the new
 design through sign-off's timers before a release run. It ran 26 minutes
-beside two flows. The function and deck groups were not run in it.
+beside two flows. A second run, ``--only gatesim``, followed on the same
+database. The other function checks and the deck group were not run.
 
 .. code-block:: text
 
@@ -14,6 +15,13 @@ beside two flows. The function and deck groups were not run in it.
    FAIL  clocks       15 of 16 items passed, 1586 s
            fail port_skew/func/SS/core_clk: 0.067589 ns (at most 0.05), u_axi_tracker.m_axi_araddr[14]_reg/CLK at 0.289, mean 0.3566; 161 of 981 port registers over
    SIGNOFF FAIL coot_hzp (not signed off): 17 passed; failed: slack, clocks; not applicable: frozen, antenna; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+The gate-level simulation passed on the synthesized and the final netlist
+of the new design (region gates included):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1036 s
 
 Every other check that ran passed: placement, size, structure, grid,
 macros, crossings, parasitics, electrical, corners, equiv, routing, rtl,
@@ -65,3 +73,10 @@ a pad; extracted, each pad gave 23.0 to 23.6 ps at SS. The flow's own port
 report saw only the registers next to the pins (one to three an interface)
 and none of these. Commit ce0ba15 counts a pad at 23 ps and pads in rounds
 until each gate reaches the median.
+
+Commit d8b1137 leaves region gates and their copies unpadded: the first
+trial of the rounds padded the level engine's stream gate, which carries one
+flop of its own and dozens of gates, and put the gates below it 96 ps late.
+The 31 flops that hang straight on a region gate or its copies (none of them
+a port register) therefore stay about one gate level early; a trial that
+padded their leaf nets instead was not completed before the release run.
