@@ -364,6 +364,17 @@ SRAMs where a run recorded it.
      - not recorded
      - not recorded
      - ``s7_r5_signoff.rst``
+   * - D3
+     - global route, second clean checkout of 2eed549 beside R6
+     - +20.1 (global-route estimates)
+     - 0
+     - +4.6 at FF (global-route estimates)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``d3_repeatability.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

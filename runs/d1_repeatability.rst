@@ -67,7 +67,6 @@ by a message (``flow/place_detail.tcl``). The netlist is written without
 source attributes, so no database holds the checkout's folder. Mirroring
 had shortened the wire by 1.9% at the tree stage.
 
-Not yet shown: that two clean checkouts in different folders now give the
-same database through global route with the new flow. That comparison is
-part of the release run of 1.2 and was not run here. Whether routing or the
-final stage holds another such step was not examined.
+Run D3 (``d3_repeatability.rst``) shows the fix: a second clean checkout
+in a folder of another name length gave the release run's database through
+global route, DEF and route guides identical.
