@@ -112,64 +112,174 @@ for {set round 1} {$round <= 3} {incr round} {
 
 package require json
 set report $::env(OBJECTS_DIR)/threshold_eco.json
-for {set round 1} {$round <= 10} {incr round} {
-  report_checks -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+
+# hold paths: their data cells to the next slower threshold
+proc mend_hold_data {label} {
+  upvar #0 report report hold_target hold_target setup_margin setup_margin db db swapped swapped corners corners
+  for {set round 1} {$round <= 10} {incr round} {
+    report_checks -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_target - 0.001}] -format json > $report
+    set handle [open $report]
+    set checks [dict get [json::json2dict [read $handle]] checks]
+    close $handle
+    if { [llength $checks] == 0 } {
+      break
+    }
+    set moved 0
+    foreach check $checks {
+      foreach point [dict get $check source_path] {
+        if { ![dict exists $point instance] || ![dict exists $point pin] } {
+          continue
+        }
+        set pin [get_pins -quiet [dict get $point pin]]
+        if { $pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> cell threshold] } {
+          continue
+        }
+        if { [string match ICG* $cell] } {
+          continue
+        }
+        if { [get_property $pin slack_max] < $setup_margin } {
+          continue
+        }
+        # A scan hop between two flops has no data cell to move, so its
+        # launching flop moves, where its own inputs keep the setup margin too
+        # (run R1: one such hop at -0.5 ps at FF).
+        if { [string match SDF* $cell] } {
+          set inputs_slack 1e9
+          foreach input_pin [get_pins -of_objects [$pin instance]] {
+            if { [regexp {/(D|SI)$} [get_full_name $input_pin]] } {
+              set inputs_slack [expr {min($inputs_slack, [get_property $input_pin slack_max])}]
+            }
+          }
+          if { $inputs_slack < $setup_margin } {
+            continue
+          }
+        }
+        set slower [$db findMaster ${cell}_ASAP7_75t_[dict get {SL L L R} $threshold]]
+        if { $slower == "NULL" } {
+          continue
+        }
+        $inst swapMaster $slower
+        lappend swapped "[$inst getName] $master [$slower getName]"
+        incr moved
+      }
+    }
+    puts [format "%sround %d: %d paths below %.1f ps, %d cells moved, hold now %.1f ps" \
+      $label $round [llength $checks] $hold_target $moved [worst min $corners]]
+    if { $moved == 0 } {
+      break
+    }
+  }
+}
+mend_hold_data ""
+
+# Input paths whose data cells are all at the slowest threshold already
+# (run R6: 120 endpoints at FF from tile_tdata and scan_in, down to -4.0 ps,
+# behind four RVT buffers each) take their capture flop's clock earlier: the
+# cell nearest the flop on its clock path below the trunk that is not yet at
+# the fastest threshold moves to the next faster one, one level a round. A
+# move that costs setup below the margin or leaves hold worse anywhere is
+# moved back.
+# The data cells of paths that now miss, from the moved flops, then move as
+# above.
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return [sta::sta_to_db_inst [$driver instance]]
+  }
+  return NULL
+}
+proc faster_master {inst} {
+  upvar #0 db db
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^((?:BUF|ICG).*)_ASAP7_75t_(R|L)$} $master -> cell threshold] } {
+    return NULL
+  }
+  return [$db findMaster ${cell}_ASAP7_75t_[dict get {R L L SL} $threshold]]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  report_checks -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
     -slack_max [expr {$hold_target - 0.001}] -format json > $report
   set handle [open $report]
   set checks [dict get [json::json2dict [read $handle]] checks]
   close $handle
-  if { [llength $checks] == 0 } {
-    break
-  }
-  set moved 0
+  set groups [dict create]
   foreach check $checks {
-    foreach point [dict get $check source_path] {
-      if { ![dict exists $point instance] || ![dict exists $point pin] } {
-        continue
-      }
-      set pin [get_pins -quiet [dict get $point pin]]
-      if { $pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin] } {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [get_ports -quiet [dict get $check startpoint]] eq "" } {
+      continue
+    }
+    set end [get_pins -quiet [dict get $check endpoint]]
+    if { $end eq "" } {
+      continue
+    }
+    set flop [$end instance]
+    set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock"]
+    if { $clock_pin eq "" } {
+      continue
+    }
+    # the flop's own clock path below the trunk, nearest cell first
+    set inst [clock_driver $clock_pin]
+    for {set level 0} {$level < 4 && $inst != "NULL"} {incr level} {
+      set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> cell threshold] } {
-        continue
+      if { [regexp {^(clkbuf|wire|delaybuf)} $name] || ![regexp {^(BUF|ICG)} $master] } {
+        break
       }
-      if { [string match ICG* $cell] } {
-        continue
+      if { [faster_master $inst] != "NULL" } {
+        dict set groups $name [list $inst]
+        break
       }
-      if { [get_property $pin slack_max] < $setup_margin } {
-        continue
-      }
-      # A scan hop between two flops has no data cell to move, so its
-      # launching flop moves, where its own inputs keep the setup margin too
-      # (run R1: one such hop at -0.5 ps at FF).
-      if { [string match SDF* $cell] } {
-        set inputs_slack 1e9
-        foreach input_pin [get_pins -of_objects [$pin instance]] {
-          if { [regexp {/(D|SI)$} [get_full_name $input_pin]] } {
-            set inputs_slack [expr {min($inputs_slack, [get_property $input_pin slack_max])}]
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      set inst NULL
+      if { [$input getNet] != "NULL" } {
+        foreach iterm [[$input getNet] getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set inst [$iterm getInst]
           }
         }
-        if { $inputs_slack < $setup_margin } {
-          continue
-        }
       }
-      set slower [$db findMaster ${cell}_ASAP7_75t_[dict get {SL L L R} $threshold]]
-      if { $slower == "NULL" } {
-        continue
-      }
-      $inst swapMaster $slower
-      lappend swapped "[$inst getName] $master [$slower getName]"
-      incr moved
     }
   }
-  puts [format "round %d: %d paths below %.1f ps, %d cells moved, hold now %.1f ps" \
-    $round [llength $checks] $hold_target $moved [worst min $corners]]
-  if { $moved == 0 } {
+  set moved 0
+  set kept 0
+  dict for {name cells} $groups {
+    set hold_before [worst min $corners]
+    set setup_before [worst max slow]
+    set undo {}
+    foreach inst $cells {
+      set faster [faster_master $inst]
+      if { $faster == "NULL" } {
+        continue
+      }
+      lappend undo $inst [$inst getMaster]
+      $inst swapMaster $faster
+    }
+    if { [llength $undo] == 0 } {
+      continue
+    }
+    incr moved
+    set setup_after [worst max slow]
+    if { [worst min $corners] < $hold_before || $setup_after < min($setup_before, $setup_margin) } {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      continue
+    }
+    foreach {inst master} $undo {
+      lappend swapped "[$inst getName] [$master getName] [[$inst getMaster] getName]"
+    }
+    incr kept
+  }
+  puts [format "capture round %d: %d input paths below %.1f ps, %d clock groups tried, %d kept, hold now %.1f ps" \
+    $round [llength $checks] $hold_target $moved $kept [worst min $corners]]
+  if { $kept == 0 } {
     break
   }
+  mend_hold_data "capture round $round, data "
 }
 
 # slow edges
