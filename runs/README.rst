@@ -365,7 +365,7 @@ SRAMs where a run recorded it.
      - not recorded
      - ``s7_r5_signoff.rst``
    * - D3
-     - global route, second clean checkout of 2eed549 beside R6
+     - detailed route, second clean checkout of 2eed549 beside R6
      - +20.1 (global-route estimates)
      - 0
      - +4.6 at FF (global-route estimates)

@@ -69,4 +69,4 @@ had shortened the wire by 1.9% at the tree stage.
 
 Run D3 (``d3_repeatability.rst``) shows the fix: a second clean checkout
 in a folder of another name length gave the release run's database through
-global route, DEF and route guides identical.
+detailed route, DEF and route guides identical.

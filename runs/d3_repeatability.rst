@@ -28,9 +28,13 @@ R6's by SHA-256. Route guides were compared as written by the flow.
      - ``3858982e1814b68f...``; route guides ``4833f46c3b86ce54...``
        (1,208,262 lines)
      - identical, 693 hold buffers and 702,522 um in both
+   * - detailed route
+     - ``a3bc604b7b30d0c4...``
+     - identical, 0 violations and 537,207 um in both
 
 R1 and R3, and D1 and D2, parted at the tree stage's mirroring step, which
 turned three cells differently in checkouts whose folder names differed in
 length. With mirroring left out and no source paths in the netlist (commit
 ce77619 and later, see ``d1_repeatability.rst``), two checkouts in folders of
-different name length give the same database through global route.
+different name length give the same database through detailed route. The
+final stage was not run in D3.
