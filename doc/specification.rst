@@ -990,6 +990,16 @@ alone, and the register chosen stood far enough from the extracted mean at
 FF that repair met input hold paths that sign-off missed by 7.5 ps
 (``tile_tvalid`` into ``u_tile_rx.valid_seen_reg``).
 
+Input hold at FF is the block's tightest hold: an input delay of 0 from the
+mean, a port register up to about 30 ps after the mean at FF, and 5% OCV on
+both clock paths. Repair meets it at global route on estimates, and routing
+took about 9 ps back in run R6. The final threshold ECO moves a hold path's
+data cells to a slower threshold; where those are at the slowest already, as
+the input buffers and hold buffers of these paths are, it brings the capture
+flop's clock earlier by moving the cell nearest the flop on its clock path
+below the trunk to a faster threshold, one level a round, and moves it back
+if setup falls below its margin or hold gets worse anywhere (run R7).
+
 Scan
 ----
 
