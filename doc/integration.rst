@@ -9,8 +9,10 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run R4, the release run of commit 181d580,
-and each table that holds them names the run.
+Measured figures below come from run R7, the last run of release 1.2
+(commit c5797ce; it misses the locked die-area goal, see the README), and
+each table that holds them names the run. Release 1.1's figures are those
+of run R4 (commit 181d580).
 The hand-off views and the integration trial are rebuilt from whatever
 layout the final run leaves, so these figures are to be read again from a
 later run. The sign-off
@@ -139,10 +141,10 @@ stop at the keep-out. The block's own M8 and M9 straps use the same pitch
 and cut arrays.
 
 The static drop inside the block, from ideal supplies at its M9 pins down to
-the M1 rails, is 7.1 mV or 1.01% of 0.7 V at 27.8 mW on the testbench's
-workload at TT, about 40 mA per rail (run R4). The specification allows the
-block 2% (14 mV). The partition's grid must deliver the M9 pins within the
-chip's drop budget less these 7.1 mV.
+the M1 rails, is 5.9 mV or 0.84% of 0.7 V (VSS; VDD 5.3 mV, 0.76%) at
+24.9 mW on the testbench's workload at TT, about 36 mA per rail (run R7).
+The specification allows the block 2% (14 mV). The partition's grid must
+deliver the M9 pins within the chip's drop budget less these 5.9 mV.
 
 Clocks
 ------
@@ -174,7 +176,7 @@ registers from the clock pin, midway between the early and the late arrival
 under the 5% derate, and the clock tree paths that the Liberty models carry
 for the rising edge, which have no derate.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run R4)
+.. list-table:: Insertion delay from the clock pin, in ps (run R7)
    :header-rows: 1
    :widths: 16 10 16 16 16 26
 
@@ -186,40 +188,40 @@ for the rising edge, which have no derate.
      - Model min / max
    * - ``core_clk``
      - SS
-     - 352.7
-     - 309.9
-     - 397.1
-     - 272.1 / 371.4
+     - 367.3
+     - 271.8
+     - 405.4
+     - 247.5 / 395.3
    * - ``core_clk``
      - TT
-     - 261.9
-     - 230.0
-     - 298.1
-     - 207.8 / 284.5
+     - 271.7
+     - 201.0
+     - 302.8
+     - 185.4 / 298.1
    * - ``core_clk``
      - FF
-     - 210.7
-     - 185.0
-     - 242.5
-     - 170.4 / 234.4
+     - 217.8
+     - 161.6
+     - 246.9
+     - 150.6 / 244.4
    * - ``fabric_clk``
      - SS
-     - 170.6
-     - 160.9
-     - 182.2
-     - 142.3 / 172.2
+     - 217.5
+     - 185.7
+     - 237.2
+     - 172.8 / 234.7
    * - ``fabric_clk``
      - TT
-     - 125.7
-     - 118.4
-     - 136.3
-     - 106.1 / 129.8
+     - 155.7
+     - 136.5
+     - 169.5
+     - 127.5 / 167.7
    * - ``fabric_clk``
      - FF
-     - 100.2
-     - 94.4
-     - 110.6
-     - 85.8 / 106.3
+     - 120.6
+     - 107.4
+     - 131.2
+     - 99.3 / 129.9
 
 The 16,247 ``core_clk`` registers (SRAM clock pins aside) and 511
 ``fabric_clk`` registers are counted. ``build/views/coot_hzp_clocks.txt``
@@ -281,7 +283,7 @@ the mean arrival and no derate. The flat slacks come from the final netlist
 with its parasitics and the hand-off constraints, with the 5% derate and the
 driving cell, as sign-off times it.
 
-.. list-table:: Port budgets and their use, in ps (run R4)
+.. list-table:: Port budgets and their use, in ps (run R7)
    :header-rows: 1
    :widths: 22 10 10 10 24 24
 
@@ -294,44 +296,46 @@ driving cell, as sign-off times it.
    * - ``tile_*`` inputs
      - 650
      - 350
-     - 301
-     - 49.2 / 16.9
-     - 50.7 / 14.6
+     - 296
+     - 54.1 / 13.1
+     - 36.9 / 5.2
    * - ``tile_tready``
      - 650
      - 350
-     - 240
-     - 109.7 / 53.9
-     - 103.7 / 109.9
+     - 209
+     - 141.0 / 104.4
+     - 92.2 / 97.5
    * - ``m_axi_*`` inputs
      - 450
      - 550
-     - 486
-     - 64.1 / 42.3
-     - 55.7 / 17.0
+     - 431
+     - 119.1 / 81.2
+     - 41.0 / 6.5
    * - ``m_axi_*`` outputs
      - 450
      - 550
-     - 258
-     - 292.4 / 232.5
-     - 8.6 / 21.1
+     - 223
+     - 326.7 / 286.7
+     - 25.5 / 33.9
    * - ``ahb_*`` inputs
      - 2000
      - 2000
-     - 819
-     - 1181.0 / 720.6
-     - 23.0 / 6.4
+     - 982
+     - 1017.9 / 630.3
+     - 25.5 / 8.3
    * - ``ahb_*`` outputs, ``irq_done``
      - 2000
      - 2000
-     - 254
-     - 1746.5 / 1711.4
-     - 30.5 / 38.1
+     - 250
+     - 1749.6 / 1724.1
+     - 25.2 / 31.7
 
-The tightest setup path at a port is ``tile_tvalid`` into the ``tile_tready``
-flop. The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
+In run R7 the tightest setup path of the whole block is at a port,
+``tile_tuser[19]`` into ``u_tile_rx.lane_format[29]_reg`` (+13.0 ps at SS
+flat), and the tightest hold path is ``scan_in[13]`` in shift and function
+(+3.1 ps at FF flat). The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
 synchronizer against its 3 ns bound. Every port meets its budget flat and in
-the models in run R4, and no hold path misses inside the block.
+the models in run R7, and no hold path misses inside the block.
 
 Scan
 ----
@@ -349,7 +353,7 @@ synchronizer. Every port has a budget of 3 ns in shift, counted as in
 function from the mean clock arrival. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
 
-.. list-table:: Scan ports in shift, in ps (run R4, flat)
+.. list-table:: Scan ports in shift, in ps (run R7, flat)
    :header-rows: 1
    :widths: 30 14 14 21 21
 
@@ -361,13 +365,13 @@ constant in each mode and are not timed.
    * - ``scan_in``
      - 3000
      - 7000
-     - 6708.8
-     - 14.0
+     - 6719.2
+     - 3.1
    * - ``scan_out``
      - 3000
      - 7000
-     - 6630.3
-     - 41.9
+     - 6621.2
+     - 43.6
 
 Software
 --------
@@ -612,7 +616,7 @@ not route to the signal pins. ``make integration-trial-fault`` must see the
 trial fail on an abstract with ``tile_tvalid`` half a track off and on an SS
 model without ``tile_tvalid``.
 
-.. list-table:: Flat timing of the views against sign-off, in ps (run R4)
+.. list-table:: Flat timing of the views against sign-off, in ps (run R7)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -622,25 +626,25 @@ model without ``tile_tvalid``.
      - Setup at FF
      - Hold at FF
    * - ``func``, views
-     - 12.0
-     - 15.5
-     - 160.8
-     - 5.0
+     - 13.1
+     - 10.2
+     - 154.1
+     - 3.1
    * - ``func``, sign-off
-     - 12.0
-     - 15.5
-     - 160.8
-     - 5.0
+     - 13.0
+     - 10.2
+     - 154.1
+     - 3.1
    * - ``scan_shift``, views
-     - 6059.5
-     - 15.5
-     - 6397.6
-     - 5.0
+     - 5953.4
+     - 10.2
+     - 6366.5
+     - 3.1
    * - ``scan_shift``, sign-off
-     - 6059.4
-     - 15.5
-     - 6397.6
-     - 5.0
+     - 5953.4
+     - 10.2
+     - 6366.5
+     - 3.1
 
-On run R4 every model check and every budget passed, and all eight figures
+On run R7 every model check and every budget passed, and all eight figures
 agreed to within 0.1 ps.

@@ -4,7 +4,8 @@ Coot-HZP power
 Coot-HZP runs its core at 1.0 GHz (``core_clk``) and its register interface
 at 250 MHz (``fabric_clk``). Almost every register bank sits behind an
 ``hzp_clock_gate`` that opens only in cycles with new data, and each SRAM
-clock pin has a gate of its own. The tile rate, and not the clock, should
+clock pin has a gate of its own. Eight region gates above them stop the
+clock of a unit that has no work, trunk included. The tile rate, and not the clock, should
 therefore set the power. The specification limits standard-cell power at idle (clock
 running, no tiles) to 15% of the power at the full tile rate, and at a
 quarter of the full rate to 40%, at TT, 0.7 V, 25 C with the testbench's
@@ -79,15 +80,45 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run R4 meets the idle limit by 0.9 points and the quarter-rate limit by 3.4
-points. Before the control state of the level engine, the read-back unit,
-the writer and the tracker's counters had gates of their own, run S3 gave
-18.4% and 39.4% on the same measurement, and the S2 layout, with its dummy
-loads and more hold buffers, 18.6% and 39.6%. Every pin of the netlist
-carries simulated activity in all three runs, and the windows on the netlist
-match those of the RTL.
+Run R7, the release run of 1.2, meets the idle limit by 9.2 points and the
+quarter-rate limit by 8.6 points, and draws 15.04 mW at full rate. Release
+1.1 (run R4) gave 17.99 mW, 14.1% and 36.6%. The difference is the clock
+tree: eight region gates stop the trunk of a unit that has no work, and the
+tree below the gates is built from the clock-pin slew target instead of
+BUFx12 throughout (specification, Region gates and Floorplan and clocking).
+Every pin of the netlist carries simulated activity in all three runs, and
+the windows on the netlist match those of the RTL.
 
-.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R4)
+.. list-table:: Release 1.1 against release 1.2, standard cells at TT, in mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 (run R4)
+     - 1.2 (run R7)
+     - Target of 1.2
+   * - full rate
+     - 17.99
+     - 15.04
+     - at most 16.0
+   * - idle
+     - 2.54 (14.1%)
+     - 0.88 (5.8%)
+     - at most 10%
+   * - quarter rate
+     - 6.58 (36.6%)
+     - 4.72 (31.4%)
+     - at most 37%
+   * - clock tree, full rate / idle
+     - 6.16 / 2.27
+     - 3.24 / 0.64
+     -
+   * - clock tree cells
+     - 2,924
+     - 2,337
+     -
+
+.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R7)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -96,31 +127,31 @@ match those of the RTL.
      - Quarter rate
      - Idle
    * - clock tree
-     - 6.164
-     - 3.335
-     - 2.272
+     - 3.238
+     - 1.484
+     - 0.642
    * - sequential
-     - 6.089
-     - 1.735
-     - 0.178
+     - 6.069
+     - 1.716
+     - 0.139
    * - combinational
-     - 5.733
-     - 1.507
-     - 0.094
+     - 5.732
+     - 1.521
+     - 0.096
    * - standard cells
-     - **17.986**
-     - **6.576**
-     - **2.544**
+     - **15.039**
+     - **4.721**
+     - **0.876**
    * - of which leakage
-     - 0.143
-     - 0.146
-     - 0.160
+     - 0.133
+     - 0.136
+     - 0.150
    * - SRAM, four macros (estimate)
      - 1.871
      - 0.852
      - 0.516
 
-.. list-table:: Standard-cell power ratios (run R4)
+.. list-table:: Standard-cell power ratios (run R7)
    :header-rows: 1
    :widths: 26 14 16 22 22
 
@@ -130,54 +161,51 @@ match those of the RTL.
      - Margin
      - Every-cycle power to remove (mW)
    * - idle / full rate
-     - 14.1%
+     - 5.8%
      - at most 15%
-     - 0.9 points
+     - 9.2 points
      - none
    * - quarter rate / full rate
-     - 36.6%
+     - 31.4%
      - at most 40%
-     - 3.4 points
+     - 8.6 points
      - none
 
-.. list-table:: Simulation windows and annotation (run R4)
+.. list-table:: Simulation windows and annotation (run R7)
    :header-rows: 1
-   :widths: 20 20 14 20 26
+   :widths: 24 24 18 34
 
    * - Testbench run
      - Window, netlist (ns)
      - Length (ns)
-     - Window, RTL (ns)
      - Pins annotated
    * - ``test=workload``
      - 711.5 to 3783.5
      - 3072.0
-     - 711.5 to 3783.5
-     - 342,363 of 342,363 (100.00%)
+     - 350,775 of 350,775 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
-     - 703.5 to 3775.5
-     - 342,363 of 342,363 (100.00%)
+     - 350,775 of 350,775 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
-     - 238.0 to 2238.0
-     - 342,363 of 342,363 (100.00%)
+     - 350,775 of 350,775 (100.00%)
 
 Idle power
 ----------
 
-At idle the clock tree takes 89% of the standard-cell power of run R4 and
-the clock pins of the ungated flip-flops take another 5%. The combinational
+At idle the clock tree takes 73% of the standard-cell power of run R7 and
+the clock pins of the ungated flip-flops another 10%. The combinational
 logic only leaks. The table below splits the clock tree by position. The
-trunk runs from the clock ports down to the clock gates, and the leaf buffers
-of the ungated flip-flops branch off it to reach the flip-flops that no gate
-serves. Neither has a gate above it, so both toggle in every cycle and draw
+trunk runs from the clock ports down to the region gates, the gates that
+stay on it and the leaf buffers of the ungated flip-flops; neither the trunk
+nor those leaves has a gate above it, so both toggle in every cycle and draw
 the same power in all three runs. Behind a closed gate the whole subtree is
-still, and the gates and the buffers behind them draw little at idle.
+still: at idle every region gate is shut, so the gates below them and their
+buffers draw almost nothing.
 
-.. list-table:: Clock tree by position, in mW (run R4)
+.. list-table:: Clock tree by position, in mW (run R7)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -188,29 +216,29 @@ still, and the gates and the buffers behind them draw little at idle.
      - Idle
      - Share of idle
    * - root and trunk, above the gates
-     - 177
-     - 1.757
-     - 1.757
-     - 1.757
-     - 69.1%
+     - 25
+     - 0.336
+     - 0.336
+     - 0.336
+     - 38.3%
    * - clock gates
-     - 361
-     - 0.244
-     - 0.170
-     - 0.128
-     - 5.0%
+     - 492
+     - 0.537
+     - 0.221
+     - 0.029
+     - 3.3%
    * - buffers behind the gates
-     - 2,339
-     - 3.792
-     - 1.037
-     - 0.016
-     - 0.6%
+     - 1,774
+     - 2.093
+     - 0.654
+     - 0.005
+     - 0.5%
    * - leaf buffers of ungated flops
-     - 47
-     - 0.370
-     - 0.370
-     - 0.370
-     - 14.6%
+     - 46
+     - 0.273
+     - 0.273
+     - 0.273
+     - 31.1%
    * - dummy loads
      - 0
      - 0.000
@@ -218,27 +246,31 @@ still, and the gates and the buffers behind them draw little at idle.
      - 0.000
      - 0.0%
    * - clock tree
-     - 2,924
-     - 6.164
-     - 3.335
-     - 2.272
-     - 89.3%
+     - 2,337
+     - 3.238
+     - 1.484
+     - 0.642
+     - 73.3%
    * - ungated flops (sequential)
-     - 130
-     - 0.163
-     - 0.144
-     - 0.131
-     - 5.1%
+     - 99
+     - 0.113
+     - 0.098
+     - 0.091
+     - 10.4%
 
 In run S3 the 552 ungated flip-flops (0.67 mW) and their 96 leaf buffers
-(0.87 mW) drew 1.54 mW at idle, almost half of the 3.37 mW. Gating the
-control state of the level engine, the read-back unit, the writer and the
-tracker's counters (35 gates, DR-25) leaves 130 ungated flip-flops in R4,
-which draw 0.13 mW with their 47 leaf buffers at 0.37 mW. The trunk grew
-from 1.57 to 1.76 mW (156 to 177 cells), because it now reaches 361 gates
-and the ungated flip-flops that remain are scattered, and it is now the
-largest part of idle power. Idle power fell from 3.37 to 2.54 mW while full
-rate changed little (18.33 to 17.99 mW).
+(0.87 mW) drew 1.54 mW at idle. Gating the control state (DR-25) left 130
+ungated flip-flops in R4, but its trunk of 177 BUFx12 reached all 361 gates
+and drew 1.76 mW in every cycle, 69% of idle. In R7 the trunk reaches the
+eight region gates and their copies, the gates that stay on it and 99
+ungated flip-flops: 25 cells and 0.34 mW. The gates, 492 with the region
+gates, the copies of wide gates and the pads' gates counted, draw 0.03 mW at
+idle, and the 1,774 buffers behind them 0.005 mW. The 46 leaf buffers of
+the ungated flip-flops (0.27 mW) and those flip-flops' clock pins (0.09 mW)
+are now most of what stays; the flip-flops are synchronizers and handshake
+state that must see every edge (below). At full rate the leaves behind the
+gates draw 2.09 mW against R4's 3.79 mW: 1,774 cells, mostly BUFx4, against
+2,339 BUFx12.
 
 Power that toggles in every cycle is part of the full-rate power as well, so
 removing an amount x of it changes the idle ratio from I/F to (I - x)/(F - x),
@@ -255,7 +287,7 @@ shift. A flip-flop counts as gated when the walk from its clock port through
 buffers and inverters passes a gate before it reaches the flip-flop's clock
 pin (``scripts/vt_mix.tcl``).
 
-.. list-table:: Flip-flops behind a clock gate (run R4)
+.. list-table:: Flip-flops behind a clock gate (run R7)
    :header-rows: 1
    :widths: 50 50
 
@@ -266,11 +298,11 @@ pin (``scripts/vt_mix.tcl``).
    * - reached from a clock port
      - 16,758
    * - behind a clock gate
-     - 16,628 (99.22%, at least 90%)
+     - 16,659 (99.41%, at least 90%)
    * - ungated
-     - 130
+     - 99
 
-.. list-table:: Ungated flip-flops by block (run R4)
+.. list-table:: Ungated flip-flops by block (run R7)
    :header-rows: 1
    :widths: 12 18 8 62
 
@@ -278,10 +310,6 @@ pin (``scripts/vt_mix.tcl``).
      - Block
      - Flops
      - Registers
-   * - ``core_clk``
-     - ``gen_lane[*]``
-     - 16
-     - ``u_lane.operand_valid (16)``
    * - ``core_clk``
      - ``u_axi_tracker``
      - 12
@@ -295,10 +323,6 @@ pin (``scripts/vt_mix.tcl``).
      - 10
      - ``core_busy``, ``counting``, ``expected_ready``, ``geometry_start``, ``job_active``, ``job_done``, ``job_error_axi``, ``job_error_order``, ``job_error_tlast``, ``load_done``
    * - ``core_clk``
-     - ``u_level_engine``
-     - 1
-     - ``entry_valid``
-   * - ``core_clk``
      - ``u_reset_sync``
      - 2
      - ``stage1``, ``stage2``
@@ -306,10 +330,6 @@ pin (``scripts/vt_mix.tcl``).
      - ``u_tile_rx``
      - 22
      - ``accepting``, ``active``, ``beat_count[*] (2)``, ``credits[*] (4)``, ``drain_request``, ``mask_update``, ``port_first``, ``port_load``, ``port_next``, ``port_real_hold``, ``start_delay[*] (2)``, ``step[*] (2)``, ``tile_order_error``, ``tile_tlast_error``, ``tile_tready``, ``valid_seen``
-   * - ``core_clk``
-     - ``u_tree``
-     - 14
-     - ``accumulator_open``, ``bound_valid``, ``gen_level[*].u_level_gate.enable (4)``, ``root_last``, ``root_valid``, ``stage_last[*] (5)``, ``stage_valid[*]``
    * - ``fabric_clk``
      - ``u_ahb_regs``
      - 25
@@ -325,10 +345,10 @@ flip-flop set by an event:
 * The synchronizers of ``u_cfg_cdc`` and ``u_reset_sync`` (``stage1``,
   ``*_synced``) sample their input at every edge. A gate would hold a stale
   value and put a gate delay into the synchronizer.
-* The valid, ready and enable bits of the ports, the lanes and the tree
-  (``*_valid``, ``operand_valid``, ``m_axi_*valid``, ``tile_tready``, the
-  level gates' enables) follow their inputs in every cycle, and several of
-  them are the enables of the gates behind them.
+* The valid and ready bits of the ports (``*_valid``, ``m_axi_*valid``,
+  ``tile_tready``) follow their inputs in every cycle, and several of them
+  are the enables of the gates behind them. The lanes' and the tree's valid
+  bits, ungated in R4, are behind gates in R7.
 * The tile receiver's sequencing state (``step``, ``credits``,
   ``beat_count``) and the job control's flags change on events of the port
   and of the job, and each group is under eight flip-flops.
@@ -345,7 +365,7 @@ moves cells to RVT where slack allows and to SLVT where a path needs it.
 ``scripts/vt_mix.tcl`` counts every standard cell, with taps, fillers, decaps
 and the SRAMs left out.
 
-.. list-table:: Threshold mix of the standard cells (run R4)
+.. list-table:: Threshold mix of the standard cells (run R7)
    :header-rows: 1
    :widths: 14 14 14 18 14 26
 
@@ -356,27 +376,27 @@ and the SRAMs left out.
      - Share
      - Limit
    * - LVT
-     - 87,075
-     - 93.31%
-     - 13,221.2
-     - 95.77%
+     - 89,258
+     - 92.87%
+     - 13,108.8
+     - 94.61%
      -
    * - RVT
-     - 5,804
-     - 6.22%
-     - 529.0
-     - 3.83%
+     - 6,508
+     - 6.77%
+     - 706.4
+     - 5.10%
      -
    * - SLVT
-     - 442
-     - 0.47%
-     - 54.3
-     - 0.39%
+     - 348
+     - 0.36%
+     - 39.7
+     - 0.29%
      - at most 25% of cells
    * - all
-     - 93,321
+     - 96,114
      -
-     - 13,804.5
+     - 13,854.9
      -
      -
 Figures and runs
@@ -389,12 +409,13 @@ on the database that ``make power`` measured. The RTL windows come from the
 ``report.json`` of the sign-off command, when it is given::
 
    make power
-   python3 scripts/power_figures.py --run R4 --report <report.json of the run>
+   python3 scripts/power_figures.py --run R7 --report <report.json of the run>
 
-Run R4 is the release run of commit 181d580, ``make signoff`` in the
-checkout of run R3 (a clean checkout of commit 5186f49), where only the final
-stage reran. Its power figures come from ``make power`` on its final
-database, after the final threshold ECO. Run R1 gave the same ratios.
+Run R7 is the release run of 1.2: ``make signoff`` in the checkout of run R6
+(a fresh clean checkout of commit 2eed549) brought forward to commit
+c5797ce, which reran only the final stage. Its power figures come from
+``make power`` on its final database, after the final threshold ECO. Run R5
+(a clean clone of ce77619, no sign-off) gave 15.05 mW, 5.8% and 31.4%.
 
 Only TT is measured. The simulation has no delays, so glitches are not
 simulated and combinational power is a lower bound. Scan shift is not
