@@ -173,23 +173,27 @@ the windows on the netlist match those of the RTL.
 
 .. list-table:: Simulation windows and annotation (run R7)
    :header-rows: 1
-   :widths: 24 24 18 34
+   :widths: 20 20 14 20 26
 
    * - Testbench run
      - Window, netlist (ns)
      - Length (ns)
+     - Window, RTL (ns)
      - Pins annotated
    * - ``test=workload``
      - 711.5 to 3783.5
      - 3072.0
+     - 711.5 to 3783.5
      - 350,775 of 350,775 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
+     - 703.5 to 3775.5
      - 350,775 of 350,775 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
+     - 238.0 to 2238.0
      - 350,775 of 350,775 (100.00%)
 
 Idle power

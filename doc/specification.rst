@@ -752,7 +752,13 @@ Floorplan and clocking
 
 The die is 199.260 by 132.840 um (3:2, width to height) around a core of
 197.100 by 130.680 um, sized for 54% utilization of cells, taps and macros
-over the core (section Area). Signals use M1 to M7. M8 and M9 carry only power.
+over the core (section Area). The outline is frozen at 484 rows and 3,650
+sites (``OUTLINE_ROWS`` and ``OUTLINE_SITES``): the floorplan stage no longer
+derives it from the synthesized area, which in run R7, with the region
+gates' RTL, gave a die of 200.070 by 133.380 um (26,685 um2) and missed the
+locked goal on die area. With the frozen outline that synthesis fills the
+core to 54.4% (floorplan stage of commit cc603c3; no later stage was run on
+it). Signals use M1 to M7. M8 and M9 carry only power.
 
 Only the pins and the four SRAMs are fixed. They are placed to give the
 arrangement below, but no unit is fenced, and timing-driven global placement
@@ -1578,7 +1584,8 @@ Measured results
 Figures that only synthesis, layout and the testbench can give, with the run
 that gave each. Runs up to R4 precede the region gates and the clock tree of
 section Floorplan and clocking; runs C8 and R5 are the first of that design,
-up to global route, and it has no sign-off run yet.
+and R7 is its last run, which passes every sign-off check but the locked
+die-area goal.
 
 .. list-table::
    :header-rows: 1
@@ -1624,6 +1631,14 @@ up to global route, and it has no sign-off run yet.
      - the release run: ``make signoff`` in the checkout of R3 brought to
        commit 181d580, which reran the final stage alone, with the threshold
        ECO moving the loads of a slow edge
+   * - R6
+     - ``make signoff`` from a fresh clean checkout of 2eed549 (region gates,
+       the tree of Floorplan and clocking), stopped in sign-off on input
+       hold at FF
+   * - R7
+     - ``make signoff`` in R6's checkout brought to commit c5797ce, which
+       reran the final stage alone, with the capture-clock step of the
+       threshold ECO
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
@@ -1631,9 +1646,10 @@ clock tree, so its figures are estimates and clock-tree power is missing from
 them. S1 measures the routed layout with extracted parasitics, and its power
 ratios use the final database with placement wire estimates. SRAM power rests
 on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
-it is an estimate. R4 replaces the layout figures of S1, S3, S6 and R1: it
-judges the release layout in full, with its power ratios on the routed
-database and its extracted parasitics.
+it is an estimate. R4 replaced the layout figures of S1, S3, S6 and R1 for
+release 1.1, and R7 replaces R4's for the design with region gates: it
+judges that layout in full, with its power ratios on the routed database and
+its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1657,8 +1673,8 @@ database and its extracted parasitics.
      - S5, P5
    * - gated flip-flops
      - at least 90%
-     - 99.22% (130 ungated)
-     - R4
+     - 99.41% (99 ungated)
+     - R7
    * - utilization
      - 54%
      - 54.2%
@@ -1667,6 +1683,10 @@ database and its extracted parasitics.
      - 3:2
      - 199.260 x 132.840
      - P5
+   * - die area (locked goal)
+     - 26,469 to 26,470 um2
+     - **26,685 um2** (200.070 x 133.380 um, miss)
+     - R7
    * - worst setup slack, ``core_clk`` (SS, ideal clocks)
      - at least 0 ps
      - +6.6 ps
@@ -1706,11 +1726,11 @@ database and its extracted parasitics.
    * - line and branch coverage
      -
      - 99.79%, 99.46%
-     - R4
+     - R7
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
-     - 30 of 30, 19 of 20
-     - R4
+     - 29 of 30, 19 of 20
+     - R7
    * - standard-cell power, full rate (TT)
      -
      - 11.861 mW
@@ -1729,53 +1749,53 @@ database and its extracted parasitics.
      - W1
    * - clock tree: ``core_clk`` insertion delay and skew (SS)
      -
-     - 353 ps, 87 ps
-     - R4
+     - 367 ps, 134 ps
+     - R7
    * - port registers against the mean tree arrival
      - within 50 ps
-     - 43.7 ps (``u_axi_tracker.m_axi_awvalid_reg``)
-     - R4
+     - 32.4 ps (``u_axi_tracker.m_axi_awaddr[10]_reg``, SS)
+     - R7
    * - clock-pin slew (TT)
      - at most 60 ps
-     - 47.0 ps
-     - R4
+     - 39.9 ps
+     - R7
    * - routing (overflow, violations)
      - clean
      - no overflow, 0 violations
-     - R4
+     - R6, R7
    * - placed cells, taps and SRAMs aside, after routing
      - at most 100,000
-     - 93,321
-     - R4
+     - 96,114
+     - R7
    * - cell and SRAM area, utilization
      - 54% at the freeze
-     - 13,805 um2 of cells and 1,124 um2 of SRAMs, 58.3%
-     - R4
+     - 13,855 um2 of cells and 1,124 um2 of SRAMs, 57.7% of a 25,970 um2 core
+     - R7
    * - setup slack, extracted (SS)
      - at least 0 ps
-     - +12.0 ps (``descriptor_read`` into a read-back slot gate)
-     - R4
+     - +13.0 ps (``tile_tuser[19]`` into ``u_tile_rx.lane_format[29]_reg``)
+     - R7
    * - hold slack, extracted (SS, FF)
      - at least 0 ps
-     - +15.5 ps, +5.0 ps
-     - R4
+     - +10.2 ps, +3.1 ps
+     - R7
    * - slew at every pin (SS, TT, FF)
      - at most 0.32 ns
-     - within at every corner, worst 0.3125 ns at FF
-     - R4
+     - within at every corner, worst 0.2986 ns at SS
+     - R7
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
-     - 1.01% (7.1 mV)
-     - R4
+     - 0.84% (5.9 mV, VSS)
+     - R7
    * - total power on the workload, SRAMs included (TT, extracted)
      -
-     - 27.8 mW
-     - R4
+     - 24.9 mW
+     - R7
    * - idle and quarter-rate standard-cell power / full (TT, extracted)
      - at most 15% and 40%
-     - 14.1% and 36.6%
-     - R4
+     - 5.8% and 31.4%
+     - R7
    * - threshold mix, cells
      - SLVT at most 25%
-     - LVT 93.31%, RVT 6.22%, SLVT 0.47%
-     - R4
+     - LVT 92.87%, RVT 6.77%, SLVT 0.36%
+     - R7
