@@ -375,10 +375,32 @@ SRAMs where a run recorded it.
      - not recorded
      - not recorded
      - ``d3_repeatability.rst``
+   * - R6
+     - full flow from a fresh clean checkout of 2eed549, sign-off stopped
+     - +12.1 (extracted, final ECO's timer)
+     - 0
+     - -2.6 at FF (sign-off, 55 input endpoints)
+     - 0
+     - 0 (router), LVS pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``r6_release.rst``
+   * - R7
+     - final stage of R6 with c5797ce, full sign-off (FAIL: die-area goal)
+     - +13.0 (sign-off)
+     - 0
+     - +10.2 slow, +3.1 fast (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 57.7% (die of 26,685 um2)
+     - 14,979 (cells 13,855, SRAMs 1,124)
+     - 96,114
+     - ``r7_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``floorplan.png`` is the final database of R4, drawn by ``make
+the specification). ``floorplan.png`` is the final database of R7, drawn by ``make
 floorplan-picture``. ``routed.png`` is the routed database of
 C2 without its power grid, and ``placed.png`` the placed database of P5, both
 drawn by
