@@ -11,89 +11,94 @@ slave on a 250 MHz fabric clock. It is one flat ASAP7 macro of 199.260 x
 
 ![floorplan](runs/floorplan.png)
 
-The picture is the final database of run R4, drawn by `make
+The picture is the final database of run R7, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
 **Release 1.1 is commit 181d580, signed off by run R4: SIGNOFF PASS** (28
-checks passed, none open and `signoff/pending` empty), and every
-own check passed. R4 is `make signoff` in the checkout of run R3, a clean
-checkout of commit 5186f49 beside the locked limits, brought forward to
-181d580. Its stages rerun by the content of their inputs, so only the final
-stage (threshold ECO, extraction, report and GDS) ran again on R3's routed
-database. R3 itself gave SIGNOFF FAIL on one net's slew at FF (0.3254 ns
-against 0.32), which the threshold ECO of 181d580 mends by moving the net's
-loads to a threshold with smaller inputs. Release 1.0 (commit 0f6693b, run
-R1) was not signed off. Release 1.1 builds from its own commit:
-`git checkout 181d580 && make signoff`.
+checks passed, none open and `signoff/pending` empty), and every own check
+passed. It builds from its own commit: `git checkout 181d580 && make
+signoff`. Release 1.0 (commit 0f6693b, run R1) was not signed off.
 
-**Release 1.2 is in progress and not signed off.** Main after 181d580 adds
-region clock gates that stop the clock trunk at idle, a clock tree derived
-from the clock-pin slew target, fanout bounds where nets are formed, and
-flow changes for a repeatable database. These were judged at the clock tree
-stage (run C8) and by run R5 to GDS with `make power` on its routed
-database, not by `make signoff`. The figures of the targets table remain those of release 1.1.
+**Release 1.2 is not signed off.** Main adds region clock gates that stop the
+clock trunk at idle, a clock tree derived from the clock-pin slew target,
+fanout bounds where nets are formed, port budgets chosen on parasitics in
+every stage, a final ECO that brings an input path's capture clock earlier,
+and a flow whose database does not depend on the checkout's folder. Its last
+full run, R7 (commit c5797ce: the final stage of R6, a fresh clean checkout
+of 2eed549), gave **SIGNOFF FAIL on one check, `goals`**: the die came out at
+26,685 um2 against the locked 26,469 to 26,470 um2, because the floorplan
+derived the outline from the synthesized area. The other 27 checks passed,
+and every own check passed. Commit cc603c3 freezes the outline at release
+1.1's 199.260 x 132.840 um; only its floorplan stage has been run (54.4%
+utilization), and `make signoff` from a fresh clean checkout of main has not.
+Run D3, a second clean checkout of 2eed549 in a folder of another name
+length, gave R6's database through detailed route (DEF identical at every
+stage).
 
-| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | main (run R5, commit ce77619, no sign-off) | 1.2 target |
+| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | main (run R7, commit c5797ce, SIGNOFF FAIL on die area) | 1.2 target |
 |---|---|---|---|
-| full rate | 17.99 mW | 15.05 mW | at most 16.0 mW |
-| idle | 2.54 mW (14.1%) | 0.87 mW (5.8%) | at most 10% |
-| quarter rate | 6.58 mW (36.6%) | 4.73 mW (31.4%) | at most 37% |
+| full rate | 17.99 mW | 15.04 mW | at most 16.0 mW |
+| idle | 2.54 mW (14.1%) | 0.88 mW (5.8%) | at most 10% |
+| quarter rate | 6.58 mW (36.6%) | 4.72 mW (31.4%) | at most 37% |
 | clock tree at full rate / idle | 6.16 / 2.27 mW | 3.24 / 0.64 mW | |
-| hold buffers at the tree stage / global route | 3,641 / 1,602 (R3) | 4,732 / 803 | |
+| hold buffers at the tree stage / global route | 3,641 / 1,602 (R3) | 4,462 / 693 (R6) | |
 
 ## Targets and results
 
-Figures come from run R4, the release run of commit 181d580 (release 1.1),
-and were not measured again on main. Runs are described in `runs/`.
+Figures come from run R7 (commit c5797ce, not signed off: it misses the
+die-area goal), measured by `signoff` and the own checks on its final
+database. Release 1.1's figures are in `runs/r4_release.rst`. Runs are
+described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +12.0 ps (`descriptor_read` into a read-back slot gate) | R4 |
-| hold, every mode and corner | at least 0 | +15.5 ps at SS, +5.0 ps at FF | R4 |
-| fabric clock | 250 MHz | met at every corner | R4 |
-| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R4 |
-| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R4 |
-| placed cells | ceiling 100,000 | 85,156 placed, 93,321 routed | R4 |
-| utilization, outline | 54%, 3:2, 26,469 to 26,470 um2 | 54.0% placed (58.3% routed), 199.260 x 132.840 um, 26,469.7 um2 | R4 |
-| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 527 mm of wire | R3, R4 |
-| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 353 ps insertion at SS, 87 ps spread; port registers within 43.7 ps | R4 |
-| clock-pin slew | 60 ps at TT | 47.0 ps | R4 |
-| slew at every pin | 0.32 ns | worst 0.3125 ns at FF | R4 |
-| DRC, LVS | sign-off | pass (0 markers outside the stock rules) | R4 |
-| static IR drop | 2% | 1.01% at 27.8 mW (SRAMs an estimate) | R4 |
-| SLVT share | at most 25% of cells | 0.47% | R4 |
-| flops behind a clock gate | at least 90% | 99.22% | R4 |
-| idle power / full load | at most 15% | 14.1% (routed, extracted; margin 0.9 points) | R4 |
-| quarter rate / full load | at most 40% | 36.6% (margin 3.4 points) | R4 |
-| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 30/30 and 19/20 | R4 |
-| RTL against the final netlist | sign-off | pass | R4 |
-| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R4 |
+| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +13.0 ps (`tile_tuser[19]` into `u_tile_rx.lane_format[29]_reg`) | R7 |
+| hold, every mode and corner | at least 0 | +10.2 ps at SS, +3.1 ps at FF (`scan_in[13]`) | R7 |
+| fabric clock | 250 MHz | met at every corner | R7 |
+| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R7 |
+| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R7 |
+| placed cells | ceiling 100,000 | 96,114 routed | R7 |
+| outline | 3:2, die 26,469 to 26,470 um2 (locked goal) | **200.070 x 133.380 um, 26,685 um2: miss**; frozen at 199.260 x 132.840 um from cc603c3 (not yet run past the floorplan) | R7 |
+| utilization | 54% at the freeze | 57.7% routed on R7's larger core; 54.4% at the floorplan of cc603c3 | R7 |
+| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 537 mm of wire | R6, R7 |
+| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 367 ps mean arrival at SS, 134 ps spread; port registers within 32.4 ps | R7 |
+| clock-pin slew | 60 ps at TT | 39.9 ps | R7 |
+| slew at every pin | 0.32 ns (0.30 ns aimed at) | worst 0.2986 ns at SS, 0.2211 at TT, 0.2178 at FF; no net needed a threshold move | R7 |
+| DRC, LVS | sign-off | pass | R7 |
+| static IR drop | 2% | 0.84% (VSS), 0.76% (VDD) at 24.9 mW (SRAMs an estimate) | R7 |
+| SLVT share | at most 25% of cells | 0.36% | R7 |
+| flops behind a clock gate | at least 90% | 99.41% | R7 |
+| standard-cell power, full rate | at most 16.0 mW (1.2 target) | 15.04 mW | R7 |
+| idle power / full load | at most 15% (1.2 target 10%) | 5.8% | R7 |
+| quarter rate / full load | at most 40% (1.2 target 37%) | 31.4% | R7 |
+| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 29/30 and 19/20 | R7 |
+| RTL against the final netlist, equivalence | sign-off | pass | R7 |
+| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R7 |
 
 ## Closed and open
 
-Closed in release 1.1 (R4): the RTL at 16 lanes with the control state gated and `STATUS.BUSY` mended after a core reset, the bench with twelve runs (every reset requirement has its run, see the specification, Verification), constraints for both modes, synthesis, floorplan and grid, scan swap, stitch and the clock-tree order of the chains, placement, the planned clock tree, routing without violations, the final threshold ECO, the GDS, the hand-off views and the integration trial. Every check of the sign-off command passed on the release layout (R4), the lock included, and every own check with its fault test.
+Closed in release 1.1 (R4): the RTL at 16 lanes, the bench with twelve runs, constraints for both modes, the flow to GDS, the hand-off views and the integration trial, with every sign-off and own check passed.
 
-Done on main for release 1.2, not yet signed off:
+Done on main for release 1.2, judged by runs R6 and R7 but not signed off:
 
-- Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29). The bench passes unchanged with the same figures, coverage stays at 99.79% of lines and 99.46% of branches, mutants are 29 of 30 and 19 of 20, the reset X-check passes, and the scan flush passes through all 16 chains on R5's global-route netlist.
-- The clock tree is derived from the 60 ps clock-pin edge (specification, Floorplan and clocking) and built by `flow/gate_leaves.tcl` and `flow/clock_balance.tcl`; run C8 records it against R4's tree.
-- Repair bounds fanout at 30 loads with a 15% slew margin where nets are formed, the scan enable included.
-- Mirroring is left out and the netlist carries no source paths: runs D1 and D2 found that the checkout's folder decided between R1's and R3's databases through the mirroring step.
-- `make power` judges a tree-stage database with placement parasitics (`POWER_PARASITICS=placement`).
+- Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29); the bench passes unchanged with the same figures, and in R7 coverage, mutants, gate-level simulation, equivalence, the reset X-check and the scan flush pass on the new design.
+- The clock tree derived from the 60 ps clock-pin edge (specification, Floorplan and clocking; runs C4 to C8), with early gates padded in rounds at the pad's measured 23 ps; R7's clock-pin edge is 39.9 ps at TT and its port registers stand within 32.4 ps of the mean.
+- The power targets of 1.2, met in R7: 15.04 mW at full rate, idle 5.8%, quarter rate 31.4% (`doc/power.rst`).
+- Slew at its cause: repair bounds fanout at 30 loads with a 15% slew margin where nets are formed, the scan enable included; in R7 no net needed a threshold move and the worst slew is 0.2986 ns.
+- Port budgets are chosen on parasitics in every stage, as sign-off chooses them (run S7 found input hold hidden by 7.5 ps otherwise), and the final ECO brings an input path's capture clock earlier where its data cells are at the slowest threshold (R6 to R7: hold at FF from -2.6 to +3.1 ps at sign-off).
+- Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 shows a second clean checkout giving the release run's database through detailed route.
 - CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
 Open:
 
-- Release 1.2 has no release run. `make signoff` from a fresh clean checkout of main, and a second checkout in another folder compared with it up to global route, have not been run, so the power targets of 1.2 are met on R5's routed database (ce77619, whose placement repair differs slightly from main's) but not in a release run, and sign-off's own setup, hold, slew, IR drop and the rest were not run on the new design.
-- Run R5 (flow of ce77619) is the only run of the new flow past the tree: no overflow, no routing violation, and after the final ECO on extracted parasitics setup +20.1 ps and hold +5.0 ps, with no net needing a threshold move for slew. Its worst clock-pin edge was 59.5 ps at SS on global-route parasitics. Its placement repair still had a 100 um wire bound and 40 loads a net, which later commits changed to no wire bound and 30 loads.
-- The tree's register arrivals spread 124 ps at SS in C8 against 94 ps in R4's tree; a second padding pass was not tried.
-- The read-back setup path (`descriptor_read` into a return-buffer slot gate) kept 12.0 ps at SS in R4 against the 20 ps aimed at for it. The head-descriptor register that would shorten it has not been taken.
+- Release 1.2 is not signed off. R7 misses the locked goal on die area (26,685 um2 against at most 26,470). Commit cc603c3 freezes the outline at release 1.1's size, and its floorplan stage gives 54.4% utilization; the flow after the floorplan and `make signoff` from a fresh clean checkout of main have not been run on it, so the timing, routing and power of 1.2 at the frozen outline are not measured. The `--release` run was not made.
+- R7 is R6's checkout brought forward, where only the final stage reran; no fresh checkout of c5797ce was run past detailed route (D3 covers the stages up to it).
+- The TT clock-pin edge is measured only by sign-off (39.9 ps in R7); the flow's own report gives SS and FF (56.3 ps at SS).
+- 31 flops hang straight on a region gate or its copies and stand about one gate level early (R7's `core_clk` registers span 271.8 to 405.4 ps at SS around a mean of 367.3 ps; none of the 31 is a port register). A trial that padded their leaf nets stopped on `insert_buffer` with load pins, which left the pins on the old net in the tree stage and crashed naming the buffer in a session of its own.
+- The worst setup path keeps 13.0 ps at SS in R7, below the 20 ps that repair aims at: the final ECO's hold moves took setup from +29.3 to +12.1 ps in the flow's timer.
 - Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
-- CI took 21 minutes on e103972 against the 20 that it aims at. The flow through detailed placement ends last (20:49), and the function sign-off takes 17 to 20 minutes on its own, most of it in compiling the locked testbench.
 - `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), left as run.
-
-The release bars were judged too: `signoff run signoff/coot_hzp.toml --release` on R4's layout, with `runs/signoff.csv` as committed, gave SIGNOFF PASS (29 checks passed, the record's 32 figures within their bars).
 
 ## Hand-off views
 
@@ -124,7 +129,7 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (21 minutes from a clean clone of e103972 with an empty HOME, 14 steps passed, while a detailed route ran beside it) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
-| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (54 minutes after the layout in run R4; run R3 took 3 hours 38 minutes from a clean checkout) |
+| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R6 reached the GDS in about 2 hours from a fresh clean checkout; R7, the final stage and sign-off in R6's checkout, took 56 minutes) |
 | `make views`, `make integration-trial` | the hand-off views and their trial |
 | `make power` | standard-cell power at idle, quarter and full rate on the routed database (`doc/power.rst`) |
 | `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`; not used in the release) |
