@@ -752,13 +752,15 @@ Floorplan and clocking
 
 The die is 199.260 by 132.840 um (3:2, width to height) around a core of
 197.100 by 130.680 um, sized for 54% utilization of cells, taps and macros
-over the core (section Area). The outline is frozen at 484 rows and 3,650
-sites (``OUTLINE_ROWS`` and ``OUTLINE_SITES``): the floorplan stage no longer
-derives it from the synthesized area, which in run R7, with the region
-gates' RTL, gave a die of 200.070 by 133.380 um (26,685 um2) and missed the
-locked goal on die area. With the frozen outline that synthesis fills the
-core to 54.4% (floorplan stage of commit cc603c3; no later stage was run on
-it). Signals use M1 to M7. M8 and M9 carry only power.
+over the core (section Area). The floorplan stage derives the outline from
+the synthesized area. In run R7, with the region gates' RTL, that gave a die
+of 200.070 by 133.380 um (26,685 um2), which misses the locked goal on die
+area (26,469 to 26,470 um2). Freezing the outline at 484 rows and 3,650
+sites, release 1.1's die, was tried (commit cc603c3, reverted): the
+floorplan then stood at 54.4% and the placement at 56.1%, outside the
+floorplan check's 54% within 2 points, so the locked die area and the
+planned utilization no longer agree for this RTL and one of them has to
+move. Signals use M1 to M7. M8 and M9 carry only power.
 
 Only the pins and the four SRAMs are fixed. They are placed to give the
 arrangement below, but no unit is fenced, and timing-driven global placement

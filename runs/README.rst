@@ -397,6 +397,18 @@ SRAMs where a run recorded it.
      - 14,979 (cells 13,855, SRAMs 1,124)
      - 96,114
      - ``r7_release.rst``
+   * - F1
+     - CI (flow through placement) of cc603c3, outline frozen at release
+       1.1's die; floorplan check failed
+     - not recorded
+     - not recorded
+     - not run
+     - not routed
+     - not run
+     - 56.1% placed (54.4% at the floorplan)
+     - not recorded
+     - not recorded
+     - ``r7_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

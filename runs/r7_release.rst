@@ -49,9 +49,11 @@ The failed goal is the die: the floorplan stage derives the outline from the
 synthesized area at 54%, and the region gates' RTL synthesized to more
 area, so the die grew from 199.260 x 132.840 to 200.070 x 133.380 um, over
 the locked 26,469 to 26,470 um2. No run before R7 judged the goals on the
-new design (S7 ran no project checks). Commit cc603c3 freezes the outline at
-release 1.1's rows and sites; its floorplan stage alone was run (54.4%
-utilization).
+new design (S7 ran no project checks). Commit cc603c3 froze the outline at
+release 1.1's rows and sites: the floorplan stood at 54.4% and, in a CI run
+of the flow through placement, the placement at 56.1%, which the floorplan
+check failed (54% within 2 points). The commit was reverted; the locked die
+area and the planned utilization no longer agree for this RTL.
 
 .. list-table::
    :header-rows: 1

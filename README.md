@@ -29,9 +29,10 @@ full run, R7 (commit c5797ce: the final stage of R6, a fresh clean checkout
 of 2eed549), gave **SIGNOFF FAIL on one check, `goals`**: the die came out at
 26,685 um2 against the locked 26,469 to 26,470 um2, because the floorplan
 derived the outline from the synthesized area. The other 27 checks passed,
-and every own check passed. Commit cc603c3 freezes the outline at release
-1.1's 199.260 x 132.840 um; only its floorplan stage has been run (54.4%
-utilization), and `make signoff` from a fresh clean checkout of main has not.
+and every own check passed. Freezing the outline at release 1.1's 199.260 x
+132.840 um (commit cc603c3, reverted) put the placement at 56.1%
+utilization, which the floorplan check fails (54% within 2 points): for this
+RTL the locked die area and the planned utilization no longer agree.
 Run D3, a second clean checkout of 2eed549 in a folder of another name
 length, gave R6's database through detailed route (DEF identical at every
 stage).
@@ -59,8 +60,8 @@ described in `runs/`.
 | sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R7 |
 | level-0 latency | 15 cycles at the ports | 14 cycles for every format | R7 |
 | placed cells | ceiling 100,000 | 96,114 routed | R7 |
-| outline | 3:2, die 26,469 to 26,470 um2 (locked goal) | **200.070 x 133.380 um, 26,685 um2: miss**; frozen at 199.260 x 132.840 um from cc603c3 (not yet run past the floorplan) | R7 |
-| utilization | 54% at the freeze | 57.7% routed on R7's larger core; 54.4% at the floorplan of cc603c3 | R7 |
+| outline | 3:2, die 26,469 to 26,470 um2 (locked goal) | **200.070 x 133.380 um, 26,685 um2: miss** | R7 |
+| utilization | 54% at the freeze | 57.7% routed on R7's core; 56.1% placed at release 1.1's outline (cc603c3, reverted) | R7, CI of cc603c3 |
 | routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 537 mm of wire | R6, R7 |
 | clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 367 ps mean arrival at SS, 134 ps spread; port registers within 32.4 ps | R7 |
 | clock-pin slew | 60 ps at TT | 39.9 ps | R7 |
@@ -92,7 +93,7 @@ Done on main for release 1.2, judged by runs R6 and R7 but not signed off:
 
 Open:
 
-- Release 1.2 is not signed off. R7 misses the locked goal on die area (26,685 um2 against at most 26,470). Commit cc603c3 freezes the outline at release 1.1's size, and its floorplan stage gives 54.4% utilization; the flow after the floorplan and `make signoff` from a fresh clean checkout of main have not been run on it, so the timing, routing and power of 1.2 at the frozen outline are not measured. The `--release` run was not made.
+- Release 1.2 is not signed off. R7 misses the locked goal on die area (26,685 um2 against at most 26,470). At release 1.1's outline the region gates' RTL places at 56.1%, outside the floorplan check's 54% within 2 points (commit cc603c3, reverted after its CI failed), so the utilization plan has to move or the placed cell area has to fall (by 0.1 point of the core to enter the check's window; the fanout repair at 30 loads adds 2,803 buffers at placement). Timing, routing and power at release 1.1's outline are not measured. The `--release` run was not made.
 - R7 is R6's checkout brought forward, where only the final stage reran; no fresh checkout of c5797ce was run past detailed route (D3 covers the stages up to it).
 - The TT clock-pin edge is measured only by sign-off (39.9 ps in R7); the flow's own report gives SS and FF (56.3 ps at SS).
 - 31 flops hang straight on a region gate or its copies and stand about one gate level early (R7's `core_clk` registers span 271.8 to 405.4 ps at SS around a mean of 367.3 ps; none of the 31 is a port register). A trial that padded their leaf nets stopped on `insert_buffer` with load pins, which left the pins on the old net in the tree stage and crashed naming the buffer in a session of its own.
