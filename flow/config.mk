@@ -35,6 +35,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export TARGET_UTILIZATION = 54
+# the outline frozen at release 1.1: 484 rows of 0.27 um and 3,650 sites of
+# 0.054 um, a die of 199.260 x 132.840 um (the locked goal on die area)
+export OUTLINE_ROWS = 484
+export OUTLINE_SITES = 3650
 # floorplan repair strips synthesis buffers, so the placed area ends below the synthesized one
 export PLACE_GROWTH_PCT = -3
 export CORE_MARGIN_UM = 1.08

@@ -47,6 +47,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_width [expr {$sites * $site_width}]
   set taps_area [expr {$rows * (floor($core_width / 25.0) + 2) * $tap_area}]
 }
+# The outline is frozen: the specification's die area is a locked goal
+# (26,469 to 26,470 um2), so once the rows and sites are set the core keeps
+# them, whatever area synthesis gives, and the utilization follows (run R7:
+# the region gates' synthesis grew the derived die to 26,685 um2).
+if { [info exists ::env(OUTLINE_ROWS)] && $::env(OUTLINE_ROWS) ne "" } {
+  set derived "[format %.3f [expr {$core_width + 2.0 * $margin}]] x [format %.3f $die_height]"
+  set rows $::env(OUTLINE_ROWS)
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin}]
+  set core_width [expr {$::env(OUTLINE_SITES) * $site_width}]
+  set taps_area [expr {$rows * (floor($core_width / 25.0) + 2) * $tap_area}]
+  set utilization [expr {($cell_area + $scan_growth + $place_growth + $macro_area + $taps_area) \
+    / ($core_width * $core_height)}]
+  puts "outline: frozen at $rows rows and $::env(OUTLINE_SITES) sites; derived from the area it would be $derived"
+}
 set die_width [expr {$core_width + 2.0 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
