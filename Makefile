@@ -46,7 +46,7 @@ CONSTRAINT_INPUTS = $(RESULTS)/1_2_yosys.v flow/check_constraints.tcl \
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk \
   flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
-  flow/scan_stitch.tcl flow/place_resize.tcl flow/place_detail.tcl flow/place_repair.tcl
+  flow/scan_stitch.tcl flow/place_resize.tcl flow/scan_enable_tree.tcl flow/place_detail.tcl flow/place_repair.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/layout.mk \
   flow/cts.tcl flow/post_cts.tcl flow/gate_leaves.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
   flow/scan_order.tcl flow/report_clock.tcl flow/flow.sdc \

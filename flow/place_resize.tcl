@@ -5,3 +5,4 @@
 # 0.325 ns at FF after routing.
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
