@@ -751,16 +751,14 @@ Floorplan and clocking
 ----------------------
 
 The die is 199.260 by 132.840 um (3:2, width to height) around a core of
-197.100 by 130.680 um, sized for 54% utilization of cells, taps and macros
-over the core (section Area). The floorplan stage derives the outline from
-the synthesized area. In run R7, with the region gates' RTL, that gave a die
-of 200.070 by 133.380 um (26,685 um2), which misses the locked goal on die
-area (26,469 to 26,470 um2). Freezing the outline at 484 rows and 3,650
-sites, release 1.1's die, was tried (commit cc603c3, reverted): the
-floorplan then stood at 54.4% and the placement at 56.1%, outside the
-floorplan check's 54% within 2 points, so the locked die area and the
-planned utilization no longer agree for this RTL and one of them has to
-move. Signals use M1 to M7. M8 and M9 carry only power.
+197.100 by 130.680 um, sized at the RTL freeze for 54% utilization of cells,
+taps and macros over the core (section Area). The outline stays fixed after
+the freeze, so the floorplan stage keeps 484 rows and 3,650 sites and only
+reports the outline that the synthesized area would call for. With the region
+gates' RTL that would be 200.070 by 133.380 um (26,685 um2), over the locked
+goal on die area, and the frozen core holds the synthesized cells at 54.4%.
+Placement then reaches 55.0% (run P7), once the scan enable tree is built by
+location (section Scan). Signals use M1 to M7. M8 and M9 carry only power.
 
 Only the pins and the four SRAMs are fixed. They are placed to give the
 arrangement below, but no unit is fenced, and timing-driven global placement
@@ -1026,6 +1024,17 @@ only the second stage, not a port wire. In scan shift (``scan_en`` = 1,
 included) is open and ``core_rst_n`` reaches the core without the
 synchronizer. The scan ports stand
 in the RTL with outputs tied low and are listed as inserted.
+
+The enable tree is built after the stitch from the placed loads. The 17,127
+enable pins are split in two along the longer side of their box until each
+group holds at most 24 pins, and a BUFx2 at the group's centre drives it. The
+714 leaves are grouped the same way under 45 BUFx4f, and those under 3 BUFx8.
+repair_design then mends the slew that is left, and in run P7 it added only
+two BUFx16f at the root. Left to repair_design, the same pins took 1,718
+buffers in 13 levels, 613 of them BUFx16f, for 341.7 um2 or 1.3% of the core
+(run R7), against 58.5 um2 in P7. The enable is held constant in both modes
+that sign-off times, so the tree is judged on slew, capacitance and fanout
+only.
 
 Verification
 ------------
@@ -1415,7 +1424,7 @@ raise the cell area to 14,172.9 um2 (59.8%) at global routing (run C2)
 without moving the outline. A later RTL change needs a reason from a report,
 a review finding or a failing test.
 
-One change has been made since the freeze. The read length from
+Two changes have been made since the freeze. The read length from
 ``hzp_readback`` to ``hzp_axi_tracker`` is two bits wide, since a read stays
 inside one 64-byte block and ARLEN is 0 to 3. The reason is the ``rtl`` check
 of run S2: the old 4-bit path ended in a tracker flop without reset whose data
@@ -1423,6 +1432,11 @@ is always 0 (``ar_out_length[3]``). Sign-off's optimised reading of the RTL
 took it as the constant 0, while its random runs started the netlist's flop at
 either value, and ``m_axi_arlen[3]`` differed in cycle 0. ``m_axi_arlen[3:2]``
 are now constant 0. No latency moves.
+
+The region gates (section Region gates) are the second change, made for the
+idle power measured in release 1.1. Their RTL synthesizes to 11,885.9 um2 of
+standard cells before the scan swap. On the frozen core that stands at 54.4%
+at the floorplan and 55.0% after placement (run P7).
 
 Pins
 ~~~~

@@ -409,6 +409,17 @@ SRAMs where a run recorded it.
      - not recorded
      - not recorded
      - ``r7_release.rst``
+   * - P7
+     - placement of 3514f41 at the frozen outline, enable tree by location
+     - -2.1
+     - -24.8
+     - not run
+     - not routed
+     - not run
+     - 55.0% placed (54.4% at the floorplan)
+     - 14,161 (cells 12,936, taps 101, SRAMs 1,124)
+     - 91,404 with taps
+     - ``p7_enable_tree.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
