@@ -9,9 +9,8 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run R7, the last run of release 1.2
-(commit c5797ce; it misses the locked die-area goal, see the README), and
-each table that holds them names the run. Release 1.1's figures are those
+Measured figures below come from run R8, the release run of 1.2 (commit
+3514f41, signed off), and each table that holds them names the run. Release 1.1's figures are those
 of run R4 (commit 181d580).
 The hand-off views and the integration trial are rebuilt from whatever
 layout the final run leaves, so these figures are to be read again from a
@@ -141,10 +140,10 @@ stop at the keep-out. The block's own M8 and M9 straps use the same pitch
 and cut arrays.
 
 The static drop inside the block, from ideal supplies at its M9 pins down to
-the M1 rails, is 5.9 mV or 0.84% of 0.7 V (VSS; VDD 5.3 mV, 0.76%) at
-24.9 mW on the testbench's workload at TT, about 36 mA per rail (run R7).
+the M1 rails, is 5.6 mV or 0.80% of 0.7 V (VSS; VDD 5.1 mV, 0.72%) at
+24.9 mW on the testbench's workload at TT, about 36 mA per rail (run R8).
 The specification allows the block 2% (14 mV). The partition's grid must
-deliver the M9 pins within the chip's drop budget less these 5.9 mV.
+deliver the M9 pins within the chip's drop budget less these 5.6 mV.
 
 Clocks
 ------
@@ -176,7 +175,7 @@ registers from the clock pin, midway between the early and the late arrival
 under the 5% derate, and the clock tree paths that the Liberty models carry
 for the rising edge, which have no derate.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run R7)
+.. list-table:: Insertion delay from the clock pin, in ps (run R8)
    :header-rows: 1
    :widths: 16 10 16 16 16 26
 
@@ -188,40 +187,40 @@ for the rising edge, which have no derate.
      - Model min / max
    * - ``core_clk``
      - SS
-     - 367.3
-     - 271.8
-     - 405.4
-     - 247.5 / 395.3
+     - 359.1
+     - 257.4
+     - 402.3
+     - 231.3 / 385.6
    * - ``core_clk``
      - TT
-     - 271.7
-     - 201.0
-     - 302.8
-     - 185.4 / 298.1
+     - 261.8
+     - 189.1
+     - 303.1
+     - 172.7 / 292.5
    * - ``core_clk``
      - FF
-     - 217.8
-     - 161.6
-     - 246.9
-     - 150.6 / 244.4
+     - 207.1
+     - 150.9
+     - 246.6
+     - 139.7 / 240.0
    * - ``fabric_clk``
      - SS
-     - 217.5
-     - 185.7
-     - 237.2
-     - 172.8 / 234.7
+     - 203.7
+     - 175.5
+     - 221.2
+     - 158.8 / 217.7
    * - ``fabric_clk``
      - TT
-     - 155.7
-     - 136.5
-     - 169.5
-     - 127.5 / 167.7
+     - 146.7
+     - 126.4
+     - 161.8
+     - 115.3 / 156.7
    * - ``fabric_clk``
      - FF
-     - 120.6
-     - 107.4
-     - 131.2
-     - 99.3 / 129.9
+     - 114.2
+     - 98.5
+     - 130.6
+     - 90.5 / 126.6
 
 The 16,247 ``core_clk`` registers (SRAM clock pins aside) and 511
 ``fabric_clk`` registers are counted. ``build/views/coot_hzp_clocks.txt``
@@ -283,7 +282,7 @@ the mean arrival and no derate. The flat slacks come from the final netlist
 with its parasitics and the hand-off constraints, with the 5% derate and the
 driving cell, as sign-off times it.
 
-.. list-table:: Port budgets and their use, in ps (run R7)
+.. list-table:: Port budgets and their use, in ps (run R8)
    :header-rows: 1
    :widths: 22 10 10 10 24 24
 
@@ -296,46 +295,49 @@ driving cell, as sign-off times it.
    * - ``tile_*`` inputs
      - 650
      - 350
-     - 296
-     - 54.1 / 13.1
-     - 36.9 / 5.2
+     - 282
+     - 68.4 / 21.4
+     - 37.7 / 4.6
    * - ``tile_tready``
      - 650
      - 350
-     - 209
-     - 141.0 / 104.4
-     - 92.2 / 97.5
+     - 194
+     - 156.3 / 117.9
+     - 90.7 / 96.4
    * - ``m_axi_*`` inputs
      - 450
      - 550
-     - 431
-     - 119.1 / 81.2
-     - 41.0 / 6.5
+     - 445
+     - 104.8 / 68.1
+     - 39.2 / 5.9
    * - ``m_axi_*`` outputs
      - 450
      - 550
-     - 223
-     - 326.7 / 286.7
-     - 25.5 / 33.9
+     - 243
+     - 306.8 / 265.0
+     - 29.0 / 37.1
    * - ``ahb_*`` inputs
      - 2000
      - 2000
-     - 982
-     - 1017.9 / 630.3
-     - 25.5 / 8.3
+     - 1033
+     - 966.9 / 679.9
+     - 24.2 / 5.5
    * - ``ahb_*`` outputs, ``irq_done``
      - 2000
      - 2000
-     - 250
-     - 1749.6 / 1724.1
-     - 25.2 / 31.7
+     - 266
+     - 1733.8 / 1706.1
+     - 33.8 / 42.2
 
-In run R7 the tightest setup path of the whole block is at a port,
-``tile_tuser[19]`` into ``u_tile_rx.lane_format[29]_reg`` (+13.0 ps at SS
-flat), and the tightest hold path is ``scan_in[13]`` in shift and function
-(+3.1 ps at FF flat). The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
+In run R8 the tightest setup path of the whole block is at a port,
+``tile_tvalid`` into ``u_tile_rx.tile_tready_reg`` (+21.4 ps at SS flat).
+The tightest hold path at SS is inside the block, from
+``u_axi_tracker.m_axi_araddr[7]_reg`` into the scan input of
+``u_writer.g_slot[3].data[47]_reg`` (+3.2 ps in both modes), and at FF it is
+at a port, ``tile_tdata[332]`` into ``u_tile_rx.lane_delta8[180]_reg``
+(+4.5 ps). The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
 synchronizer against its 3 ns bound. Every port meets its budget flat and in
-the models in run R7, and no hold path misses inside the block.
+the models in run R8, and no hold path misses inside the block.
 
 Scan
 ----
@@ -353,7 +355,7 @@ synchronizer. Every port has a budget of 3 ns in shift, counted as in
 function from the mean clock arrival. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
 
-.. list-table:: Scan ports in shift, in ps (run R7, flat)
+.. list-table:: Scan ports in shift, in ps (run R8, flat)
    :header-rows: 1
    :widths: 30 14 14 21 21
 
@@ -365,13 +367,13 @@ constant in each mode and are not timed.
    * - ``scan_in``
      - 3000
      - 7000
-     - 6719.2
-     - 3.1
+     - 6733.0
+     - 4.8
    * - ``scan_out``
      - 3000
      - 7000
-     - 6621.2
-     - 43.6
+     - 6616.9
+     - 44.2
 
 Software
 --------
@@ -616,7 +618,7 @@ not route to the signal pins. ``make integration-trial-fault`` must see the
 trial fail on an abstract with ``tile_tvalid`` half a track off and on an SS
 model without ``tile_tvalid``.
 
-.. list-table:: Flat timing of the views against sign-off, in ps (run R7)
+.. list-table:: Flat timing of the views against sign-off, in ps (run R8)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -626,25 +628,25 @@ model without ``tile_tvalid``.
      - Setup at FF
      - Hold at FF
    * - ``func``, views
-     - 13.1
-     - 10.2
-     - 154.1
-     - 3.1
+     - 21.4
+     - 3.2
+     - 180.1
+     - 4.6
    * - ``func``, sign-off
-     - 13.0
-     - 10.2
-     - 154.1
-     - 3.1
+     - 21.4
+     - 3.2
+     - 180.1
+     - 4.5
    * - ``scan_shift``, views
-     - 5953.4
-     - 10.2
-     - 6366.5
-     - 3.1
+     - 5898.4
+     - 3.2
+     - 6389.1
+     - 4.6
    * - ``scan_shift``, sign-off
-     - 5953.4
-     - 10.2
-     - 6366.5
-     - 3.1
+     - 5898.4
+     - 3.2
+     - 6389.1
+     - 4.5
 
-On run R7 every model check and every budget passed, and all eight figures
+On run R8 every model check and every budget passed, and all eight figures
 agreed to within 0.1 ps.

@@ -80,8 +80,8 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run R7, the release run of 1.2, meets the idle limit by 9.2 points and the
-quarter-rate limit by 8.6 points, and draws 15.04 mW at full rate. Release
+Run R8, the release run of 1.2, meets the idle limit by 9.3 points and the
+quarter-rate limit by 8.7 points, and draws 15.03 mW at full rate. Release
 1.1 (run R4) gave 17.99 mW, 14.1% and 36.6%. The difference is the clock
 tree: eight region gates stop the trunk of a unit that has no work, and the
 tree below the gates is built from the clock-pin slew target instead of
@@ -95,30 +95,30 @@ the windows on the netlist match those of the RTL.
 
    * - Figure
      - 1.1 (run R4)
-     - 1.2 (run R7)
+     - 1.2 (run R8)
      - Target of 1.2
    * - full rate
      - 17.99
-     - 15.04
+     - 15.03
      - at most 16.0
    * - idle
      - 2.54 (14.1%)
-     - 0.88 (5.8%)
+     - 0.86 (5.7%)
      - at most 10%
    * - quarter rate
      - 6.58 (36.6%)
-     - 4.72 (31.4%)
+     - 4.70 (31.3%)
      - at most 37%
    * - clock tree, full rate / idle
      - 6.16 / 2.27
-     - 3.24 / 0.64
+     - 3.22 / 0.62
      -
    * - clock tree cells
      - 2,924
-     - 2,337
+     - 2,284
      -
 
-.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R7)
+.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R8)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -127,31 +127,31 @@ the windows on the netlist match those of the RTL.
      - Quarter rate
      - Idle
    * - clock tree
-     - 3.238
-     - 1.484
-     - 0.642
+     - 3.223
+     - 1.463
+     - 0.619
    * - sequential
-     - 6.069
-     - 1.716
+     - 6.062
+     - 1.715
      - 0.139
    * - combinational
-     - 5.732
-     - 1.521
-     - 0.096
+     - 5.741
+     - 1.523
+     - 0.097
    * - standard cells
-     - **15.039**
-     - **4.721**
-     - **0.876**
+     - **15.027**
+     - **4.701**
+     - **0.855**
    * - of which leakage
-     - 0.133
-     - 0.136
-     - 0.150
+     - 0.134
+     - 0.137
+     - 0.151
    * - SRAM, four macros (estimate)
      - 1.871
      - 0.852
      - 0.516
 
-.. list-table:: Standard-cell power ratios (run R7)
+.. list-table:: Standard-cell power ratios (run R8)
    :header-rows: 1
    :widths: 26 14 16 22 22
 
@@ -161,17 +161,17 @@ the windows on the netlist match those of the RTL.
      - Margin
      - Every-cycle power to remove (mW)
    * - idle / full rate
-     - 5.8%
+     - 5.7%
      - at most 15%
-     - 9.2 points
+     - 9.3 points
      - none
    * - quarter rate / full rate
-     - 31.4%
+     - 31.3%
      - at most 40%
-     - 8.6 points
+     - 8.7 points
      - none
 
-.. list-table:: Simulation windows and annotation (run R7)
+.. list-table:: Simulation windows and annotation (run R8)
    :header-rows: 1
    :widths: 20 20 14 20 26
 
@@ -184,23 +184,23 @@ the windows on the netlist match those of the RTL.
      - 711.5 to 3783.5
      - 3072.0
      - 711.5 to 3783.5
-     - 350,775 of 350,775 (100.00%)
+     - 347,323 of 347,323 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
      - 703.5 to 3775.5
-     - 350,775 of 350,775 (100.00%)
+     - 347,323 of 347,323 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
      - 238.0 to 2238.0
-     - 350,775 of 350,775 (100.00%)
+     - 347,323 of 347,323 (100.00%)
 
 Idle power
 ----------
 
-At idle the clock tree takes 73% of the standard-cell power of run R7 and
-the clock pins of the ungated flip-flops another 10%. The combinational
+At idle the clock tree takes 72% of the standard-cell power of run R8 and
+the clock pins of the ungated flip-flops another 11%. The combinational
 logic only leaks. The table below splits the clock tree by position. The
 trunk runs from the clock ports down to the region gates, the gates that
 stay on it and the leaf buffers of the ungated flip-flops; neither the trunk
@@ -209,7 +209,7 @@ the same power in all three runs. Behind a closed gate the whole subtree is
 still: at idle every region gate is shut, so the gates below them and their
 buffers draw almost nothing.
 
-.. list-table:: Clock tree by position, in mW (run R7)
+.. list-table:: Clock tree by position, in mW (run R8)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -221,28 +221,28 @@ buffers draw almost nothing.
      - Share of idle
    * - root and trunk, above the gates
      - 25
-     - 0.336
-     - 0.336
-     - 0.336
-     - 38.3%
+     - 0.330
+     - 0.330
+     - 0.330
+     - 38.6%
    * - clock gates
-     - 492
-     - 0.537
-     - 0.221
+     - 485
+     - 0.528
+     - 0.218
      - 0.029
-     - 3.3%
+     - 3.4%
    * - buffers behind the gates
-     - 1,774
-     - 2.093
-     - 0.654
-     - 0.005
+     - 1,733
+     - 2.110
+     - 0.660
+     - 0.004
      - 0.5%
    * - leaf buffers of ungated flops
-     - 46
-     - 0.273
-     - 0.273
-     - 0.273
-     - 31.1%
+     - 41
+     - 0.256
+     - 0.256
+     - 0.256
+     - 30.0%
    * - dummy loads
      - 0
      - 0.000
@@ -250,30 +250,30 @@ buffers draw almost nothing.
      - 0.000
      - 0.0%
    * - clock tree
-     - 2,337
-     - 3.238
-     - 1.484
-     - 0.642
-     - 73.3%
+     - 2,284
+     - 3.223
+     - 1.463
+     - 0.619
+     - 72.4%
    * - ungated flops (sequential)
      - 99
-     - 0.113
+     - 0.112
      - 0.098
      - 0.091
-     - 10.4%
+     - 10.7%
 
 In run S3 the 552 ungated flip-flops (0.67 mW) and their 96 leaf buffers
 (0.87 mW) drew 1.54 mW at idle. Gating the control state (DR-25) left 130
 ungated flip-flops in R4, but its trunk of 177 BUFx12 reached all 361 gates
-and drew 1.76 mW in every cycle, 69% of idle. In R7 the trunk reaches the
+and drew 1.76 mW in every cycle, 69% of idle. In R8 the trunk reaches the
 eight region gates and their copies, the gates that stay on it and 99
-ungated flip-flops: 25 cells and 0.34 mW. The gates, 492 with the region
+ungated flip-flops: 25 cells and 0.33 mW. The gates, 485 with the region
 gates, the copies of wide gates and the pads' gates counted, draw 0.03 mW at
-idle, and the 1,774 buffers behind them 0.005 mW. The 46 leaf buffers of
-the ungated flip-flops (0.27 mW) and those flip-flops' clock pins (0.09 mW)
-are now most of what stays; the flip-flops are synchronizers and handshake
+idle, and the 1,733 buffers behind them 0.004 mW. The 41 leaf buffers of
+the ungated flip-flops (0.26 mW) and those flip-flops' clock pins (0.09 mW)
+are now most of what stays. Those flip-flops are synchronizers and handshake
 state that must see every edge (below). At full rate the leaves behind the
-gates draw 2.09 mW against R4's 3.79 mW: 1,774 cells, mostly BUFx4, against
+gates draw 2.11 mW against R4's 3.79 mW: 1,733 cells, mostly BUFx4, against
 2,339 BUFx12.
 
 Power that toggles in every cycle is part of the full-rate power as well, so
@@ -291,7 +291,7 @@ shift. A flip-flop counts as gated when the walk from its clock port through
 buffers and inverters passes a gate before it reaches the flip-flop's clock
 pin (``scripts/vt_mix.tcl``).
 
-.. list-table:: Flip-flops behind a clock gate (run R7)
+.. list-table:: Flip-flops behind a clock gate (run R8)
    :header-rows: 1
    :widths: 50 50
 
@@ -306,7 +306,7 @@ pin (``scripts/vt_mix.tcl``).
    * - ungated
      - 99
 
-.. list-table:: Ungated flip-flops by block (run R7)
+.. list-table:: Ungated flip-flops by block (run R8)
    :header-rows: 1
    :widths: 12 18 8 62
 
@@ -352,7 +352,7 @@ flip-flop set by an event:
 * The valid and ready bits of the ports (``*_valid``, ``m_axi_*valid``,
   ``tile_tready``) follow their inputs in every cycle, and several of them
   are the enables of the gates behind them. The lanes' and the tree's valid
-  bits, ungated in R4, are behind gates in R7.
+  bits, ungated in R4, are behind gates in R8.
 * The tile receiver's sequencing state (``step``, ``credits``,
   ``beat_count``) and the job control's flags change on events of the port
   and of the job, and each group is under eight flip-flops.
@@ -369,7 +369,7 @@ moves cells to RVT where slack allows and to SLVT where a path needs it.
 ``scripts/vt_mix.tcl`` counts every standard cell, with taps, fillers, decaps
 and the SRAMs left out.
 
-.. list-table:: Threshold mix of the standard cells (run R7)
+.. list-table:: Threshold mix of the standard cells (run R8)
    :header-rows: 1
    :widths: 14 14 14 18 14 26
 
@@ -380,29 +380,30 @@ and the SRAMs left out.
      - Share
      - Limit
    * - LVT
-     - 89,258
-     - 92.87%
-     - 13,108.8
-     - 94.61%
+     - 89,141
+     - 94.43%
+     - 13,074.0
+     - 96.75%
      -
    * - RVT
-     - 6,508
-     - 6.77%
-     - 706.4
-     - 5.10%
+     - 4,781
+     - 5.06%
+     - 386.1
+     - 2.86%
      -
    * - SLVT
-     - 348
-     - 0.36%
-     - 39.7
-     - 0.29%
+     - 473
+     - 0.50%
+     - 53.4
+     - 0.40%
      - at most 25% of cells
    * - all
-     - 96,114
+     - 94,395
      -
-     - 13,854.9
+     - 13,513.5
      -
      -
+
 Figures and runs
 ----------------
 
@@ -413,13 +414,13 @@ on the database that ``make power`` measured. The RTL windows come from the
 ``report.json`` of the sign-off command, when it is given::
 
    make power
-   python3 scripts/power_figures.py --run R7 --report <report.json of the run>
+   python3 scripts/power_figures.py --run R8 --report <report.json of the run>
 
-Run R7 is the release run of 1.2: ``make signoff`` in the checkout of run R6
-(a fresh clean checkout of commit 2eed549) brought forward to commit
-c5797ce, which reran only the final stage. Its power figures come from
-``make power`` on its final database, after the final threshold ECO. Run R5
-(a clean clone of ce77619, no sign-off) gave 15.05 mW, 5.8% and 31.4%.
+Run R8 is the release run of 1.2: ``make signoff`` from a fresh clean
+checkout of commit 3514f41. Its power figures come from ``make power`` on its
+final database, after the final threshold ECO. Run R7 (the same RTL on an
+outline derived from its area, 26,685 um2, not signed off) gave 15.04 mW,
+5.8% and 31.4%.
 
 Only TT is measured. The simulation has no delays, so glitches are not
 simulated and combinational power is a lower bound. Scan shift is not

@@ -1600,8 +1600,7 @@ Measured results
 Figures that only synthesis, layout and the testbench can give, with the run
 that gave each. Runs up to R4 precede the region gates and the clock tree of
 section Floorplan and clocking; runs C8 and R5 are the first of that design,
-and R7 is its last run, which passes every sign-off check but the locked
-die-area goal.
+and R8 is its release run, signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1655,6 +1654,12 @@ die-area goal.
      - ``make signoff`` in R6's checkout brought to commit c5797ce, which
        reran the final stage alone, with the capture-clock step of the
        threshold ECO
+   * - P7
+     - placement at release 1.1's outline, with the scan enable tree of
+       section Scan
+   * - R8
+     - the release run of 1.2: ``make signoff`` from a fresh clean checkout
+       of 3514f41, at release 1.1's outline
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
@@ -1663,7 +1668,7 @@ them. S1 measures the routed layout with extracted parasitics, and its power
 ratios use the final database with placement wire estimates. SRAM power rests
 on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
 it is an estimate. R4 replaced the layout figures of S1, S3, S6 and R1 for
-release 1.1, and R7 replaces R4's for the design with region gates: it
+release 1.1, and R8 replaces R4's for the design with region gates: it
 judges that layout in full, with its power ratios on the routed database and
 its extracted parasitics.
 
@@ -1690,19 +1695,19 @@ its extracted parasitics.
    * - gated flip-flops
      - at least 90%
      - 99.41% (99 ungated)
-     - R7
+     - R8
    * - utilization
      - 54%
-     - 54.2%
-     - P5
+     - 54.2% at the freeze; 55.0% with the region gates
+     - P5, P7
    * - die outline (um)
      - 3:2
      - 199.260 x 132.840
-     - P5
+     - P5, R8
    * - die area (locked goal)
      - 26,469 to 26,470 um2
-     - **26,685 um2** (200.070 x 133.380 um, miss)
-     - R7
+     - 26,469.7 um2
+     - R8
    * - worst setup slack, ``core_clk`` (SS, ideal clocks)
      - at least 0 ps
      - +6.6 ps
@@ -1742,11 +1747,11 @@ its extracted parasitics.
    * - line and branch coverage
      -
      - 99.79%, 99.46%
-     - R7
+     - R8
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
      - 29 of 30, 19 of 20
-     - R7
+     - R8
    * - standard-cell power, full rate (TT)
      -
      - 11.861 mW
@@ -1765,53 +1770,54 @@ its extracted parasitics.
      - W1
    * - clock tree: ``core_clk`` insertion delay and skew (SS)
      -
-     - 367 ps, 134 ps
-     - R7
+     - 359 ps, 145 ps
+     - R8
    * - port registers against the mean tree arrival
      - within 50 ps
-     - 32.4 ps (``u_axi_tracker.m_axi_awaddr[10]_reg``, SS)
-     - R7
+     - 43.2 ps (``u_axi_tracker.b_in_error_reg``, SS)
+     - R8
    * - clock-pin slew (TT)
      - at most 60 ps
-     - 39.9 ps
-     - R7
+     - 41.6 ps
+     - R8
    * - routing (overflow, violations)
      - clean
      - no overflow, 0 violations
-     - R6, R7
+     - R8
    * - placed cells, taps and SRAMs aside, after routing
      - at most 100,000
-     - 96,114
-     - R7
+     - 94,395
+     - R8
    * - cell and SRAM area, utilization
      - 54% at the freeze
-     - 13,855 um2 of cells and 1,124 um2 of SRAMs, 57.7% of a 25,970 um2 core
-     - R7
+     - 13,514 um2 of cells and 1,124 um2 of SRAMs, 57.2% of the 25,757 um2
+       core with the taps
+     - R8
    * - setup slack, extracted (SS)
      - at least 0 ps
-     - +13.0 ps (``tile_tuser[19]`` into ``u_tile_rx.lane_format[29]_reg``)
-     - R7
+     - +21.4 ps (``tile_tvalid`` into ``u_tile_rx.tile_tready_reg``)
+     - R8
    * - hold slack, extracted (SS, FF)
      - at least 0 ps
-     - +10.2 ps, +3.1 ps
-     - R7
+     - +3.2 ps, +4.5 ps
+     - R8
    * - slew at every pin (SS, TT, FF)
      - at most 0.32 ns
-     - within at every corner, worst 0.2986 ns at SS
-     - R7
+     - within at every corner, worst 0.2936 ns at SS
+     - R8
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
-     - 0.84% (5.9 mV, VSS)
-     - R7
+     - 0.80% (5.6 mV, VSS)
+     - R8
    * - total power on the workload, SRAMs included (TT, extracted)
      -
      - 24.9 mW
-     - R7
+     - R8
    * - idle and quarter-rate standard-cell power / full (TT, extracted)
      - at most 15% and 40%
-     - 5.8% and 31.4%
-     - R7
+     - 5.7% and 31.3%
+     - R8
    * - threshold mix, cells
      - SLVT at most 25%
-     - LVT 92.87%, RVT 6.77%, SLVT 0.36%
-     - R7
+     - LVT 94.43%, RVT 5.06%, SLVT 0.50%
+     - R8

@@ -420,10 +420,22 @@ SRAMs where a run recorded it.
      - 14,161 (cells 12,936, taps 101, SRAMs 1,124)
      - 91,404 with taps
      - ``p7_enable_tree.rst``
+   * - R8
+     - release run of 1.2: fresh clean checkout of 3514f41, GDS and full
+       sign-off (PASS)
+     - +21.4 (sign-off)
+     - 0
+     - +3.2 slow, +4.5 fast (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 57.2% with taps (die of 26,469.7 um2)
+     - 14,637 (cells 13,514, SRAMs 1,124)
+     - 94,395
+     - ``r8_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``floorplan.png`` is the final database of R7, drawn by ``make
+the specification). ``floorplan.png`` is the final database of R8, drawn by ``make
 floorplan-picture``. ``routed.png`` is the routed database of
 C2 without its power grid, and ``placed.png`` the placed database of P5, both
 drawn by
