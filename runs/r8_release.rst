@@ -127,3 +127,12 @@ no input path to move. The worst port register stands 43.2 ps from the mean
 at SS, within the 50 ps limit but closer to it than in R7, and the tree's
 spread rose from 134 to 145 ps. The run wrote ``runs/signoff.csv``, which is
 committed as release 1.2's record.
+
+After the run, ``signoff run signoff/coot_hzp.toml --release`` in the same
+checkout, with the ``runs/signoff.csv`` that R8 wrote, judged the release
+bars and compared the record in 42 minutes:
+
+.. code-block:: text
+
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS coot_hzp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
