@@ -21,9 +21,10 @@ passed (14 of 14). R8 is `SIGNOFF_RECORD=1 make signoff` from a fresh clean
 checkout of that commit, and `signoff run signoff/coot_hzp.toml --release`
 in the same checkout, with the `runs/signoff.csv` that R8 wrote, gave
 SIGNOFF PASS with the record compared (32 of 32 items). The commits after it
-change only documents and run records, `runs/signoff.csv` among them. Release 1.1 (commit 181d580, run R4) was the
-previous signed-off release, and release 1.0 (commit 0f6693b, run R1) was
-not signed off.
+change only documents and run records, `runs/signoff.csv` among them. Each
+release builds from its own commit, for example `git checkout 181d580 &&
+make signoff` for release 1.1 (run R4, the previous signed-off release).
+Release 1.0 (commit 0f6693b, run R1) was not signed off.
 
 Release 1.2 adds region clock gates that stop the clock trunk at idle, a
 clock tree derived from the clock-pin slew target, fanout bounds where nets
