@@ -123,7 +123,7 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (17.5 minutes from a clean clone of 3514f41 with an empty HOME, 14 steps passed) |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (17.5 minutes from a clean clone of 3514f41 with an empty HOME, 14 steps passed; 21.9 minutes for 14fb08c beside a layout run on 8 threads) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
 | `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R8 reached the GDS in 1 hour 51 minutes from a fresh clean checkout, and sign-off with the own checks took 41 minutes more) |
