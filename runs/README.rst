@@ -432,6 +432,30 @@ SRAMs where a run recorded it.
      - 14,637 (cells 13,514, SRAMs 1,124)
      - 94,395
      - ``r8_release.rst``
+   * - D4
+     - second clean checkout of 3514f41 beside R8; cut off in detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``d4_repeatability.rst``
+   * - D5
+     - two clean checkouts of 3514f41 on another machine: GDS in both,
+       full sign-off in one (FAIL: record, compared with release 1.1's that
+       3514f41 holds)
+     - +21.4 (sign-off)
+     - 0
+     - +3.2 slow, +4.5 fast (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 57.2% with taps (die of 26,469.7 um2)
+     - 14,637 (cells 13,514, SRAMs 1,124)
+     - 94,395
+     - ``d5_repeatability.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

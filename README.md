@@ -15,15 +15,21 @@ The picture is the final database of run R8, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-**Release 1.2 is commit 3514f41, signed off by run R8: SIGNOFF PASS** (28
-checks passed, none open and `signoff/pending` empty), and every own check
-passed (14 of 14). R8 is `SIGNOFF_RECORD=1 make signoff` from a fresh clean
-checkout of that commit, and `signoff run signoff/coot_hzp.toml --release`
-in the same checkout, with the `runs/signoff.csv` that R8 wrote, gave
-SIGNOFF PASS with the record compared (32 of 32 items). The commits after it
-change only documents and run records, `runs/signoff.csv` among them. Each
-release builds from its own commit, for example `git checkout 181d580 &&
-make signoff` for release 1.1 (run R4, the previous signed-off release).
+**Release 1.2 is the design of commit 3514f41, signed off by run R8:
+SIGNOFF PASS** (28 checks passed, none open and `signoff/pending` empty), and
+every own check passed (14 of 14). R8 is `SIGNOFF_RECORD=1 make signoff`
+from a fresh clean checkout of that commit, which writes the record and does
+not compare it, and `signoff run signoff/coot_hzp.toml --release` in the same
+checkout, with the `runs/signoff.csv` that R8 wrote, gave SIGNOFF PASS with
+the record compared (32 of 32 items). Run D5 found that a plain `make
+signoff` of 3514f41 fails the record check (28 passed, record 30 of 32),
+because that commit still holds release 1.1's record; its figures equal R8's
+record. R8's record is committed from 14fb08c on, and the commits after
+3514f41 change only documents and run records. A release run of a commit
+that holds R8's record, from a fresh clean checkout, has not been made at
+this commit. Release 1.1 (run R4) builds by `git checkout 7682cef && make
+signoff`: 181d580's design with R4's record (not run at 7682cef; 181d580
+itself holds release 1.0's record).
 Release 1.0 (commit 0f6693b, run R1) was not signed off.
 
 Release 1.2 adds region clock gates that stop the clock trunk at idle, a
@@ -85,7 +91,7 @@ Closed in release 1.2 (R8):
 - Slew at its cause: repair bounds fanout at 30 loads with a 15% slew margin where nets are formed; no net needed a threshold move.
 - The outline of release 1.1, frozen in the flow, with the scan enable tree built by location (764 buffers and 58.5 um2, against 1,718 buffers and 341.7 um2 from repair, run P7).
 - Port budgets chosen on parasitics in every stage, as sign-off chooses them, and a final ECO that brings an input path's capture clock earlier where its data cells are at the slowest threshold.
-- Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 showed a second clean checkout of 2eed549 giving the same database through detailed route.
+- Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 showed a second clean checkout of 2eed549 giving the same database through detailed route, and run D5 two clean checkouts of 3514f41 on another machine giving the same database at every stage through the final one (DEF, netlist and GDS layout), with R8's figures.
 - CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
 Open:
@@ -93,7 +99,6 @@ Open:
 - Hold keeps only 3.2 ps at SS and 4.5 ps at FF in R8, less than the 5 ps that the final ECO aims at, and the worst port register stands 43.2 ps from the mean at SS against the 50 ps limit (32.4 ps in R7).
 - The TT clock-pin edge is measured only by sign-off (41.6 ps in R8); the flow's own report gives SS and FF.
 - 31 flops (counted in R7) hang straight on a region gate or its copies and stand about one gate level early (in R8 the `core_clk` registers span 257.4 to 402.3 ps at SS around a mean of 359.1 ps; none of the 31 is a port register). A trial that padded their leaf nets stopped on `insert_buffer` with load pins, which left the pins on the old net in the tree stage and crashed naming the buffer in a session of its own.
-- Repeatability of R8 was not checked by a second checkout; D3 covers the flow of 2eed549, before the frozen outline and the enable tree.
 - Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
 - `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), left as run.
 
