@@ -9,8 +9,10 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run R8, the release run of 1.2 (commit
-3514f41, signed off), and each table that holds them names the run. Release 1.1's figures are those
+Measured figures below come from run R8 (commit 3514f41, signed off), and
+each table that holds them names the run. Run R9, the release run of 1.2
+(commit 36c6b69, the same design with R8's record), built the same final
+database, and its integration trial gave the same eight flat figures. Release 1.1's figures are those
 of run R4 (commit 181d580).
 The hand-off views and the integration trial are rebuilt from whatever
 layout the final run leaves, so these figures are to be read again from a

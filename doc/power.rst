@@ -80,7 +80,7 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run R8, the release run of 1.2, meets the idle limit by 9.3 points and the
+Run R8 (commit 3514f41) meets the idle limit by 9.3 points and the
 quarter-rate limit by 8.7 points, and draws 15.03 mW at full rate. Release
 1.1 (run R4) gave 17.99 mW, 14.1% and 36.6%. The difference is the clock
 tree: eight region gates stop the trunk of a unit that has no work, and the
@@ -416,9 +416,12 @@ on the database that ``make power`` measured. The RTL windows come from the
    make power
    python3 scripts/power_figures.py --run R8 --report <report.json of the run>
 
-Run R8 is the release run of 1.2: ``make signoff`` from a fresh clean
-checkout of commit 3514f41. Its power figures come from ``make power`` on its
-final database, after the final threshold ECO. Run R7 (the same RTL on an
+Run R8 is ``SIGNOFF_RECORD=1 make signoff`` from a fresh clean checkout of
+commit 3514f41. Its power figures come from ``make power`` on its final
+database, after the final threshold ECO. Run R9, the release run of 1.2
+(``make signoff`` from a fresh clean checkout of commit 36c6b69, the same
+design with R8's record), built the same final database and gave the same
+standard-cell power at every rate and the same clock-tree split by position. Run R7 (the same RTL on an
 outline derived from its area, 26,685 um2, not signed off) gave 15.04 mW,
 5.8% and 31.4%.
 

@@ -1658,8 +1658,11 @@ and R8 is its release run, signed off.
      - placement at release 1.1's outline, with the scan enable tree of
        section Scan
    * - R8
+     - ``SIGNOFF_RECORD=1 make signoff`` from a fresh clean checkout of
+       3514f41, at release 1.1's outline, writing release 1.2's record
+   * - R9
      - the release run of 1.2: ``make signoff`` from a fresh clean checkout
-       of 3514f41, at release 1.1's outline
+       of 36c6b69 (3514f41's design with R8's record), the record compared
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a

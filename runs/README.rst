@@ -456,6 +456,18 @@ SRAMs where a run recorded it.
      - 14,637 (cells 13,514, SRAMs 1,124)
      - 94,395
      - ``d5_repeatability.rst``
+   * - R9
+     - release run of 1.2: fresh clean checkout of 36c6b69 (3514f41's
+       design, R8's record), GDS and full sign-off (PASS, record compared)
+     - +21.4 (sign-off)
+     - 0
+     - +3.2 slow, +4.5 fast (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 57.2% with taps (die of 26,469.7 um2)
+     - 14,637 (cells 13,514, SRAMs 1,124)
+     - 94,395
+     - ``r9_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in

@@ -74,3 +74,11 @@ fails. The figures that D5 measured equal R8's record: setup +21.446 ps and
 hold +3.165 ps at SS and +4.548 ps at FF (the same endpoints), 534,220 um of wire, 24.862 mW in
 sign-off's power check, 13,514 um2 of cells and 89,822 synthesized cells.
 The release commit of 1.2 must therefore be a commit that holds R8's record.
+
+The first checkout was then brought to commit 36c6b69, which holds R8's
+record and changes no input of the flow: ``make layout`` reran no stage, by
+content. ``make signoff`` there gave SIGNOFF PASS, 29 checks passed with the
+record compared (32 of 32 items), and every own check passed (14 of 14).
+``signoff run signoff/coot_hzp.toml --release`` in the same checkout gave
+SIGNOFF PASS, 29 passed and the record 32 of 32, in 35 minutes. Run R9 is
+the release run of 36c6b69 from a fresh clean checkout (``r9_release.rst``).

@@ -122,7 +122,7 @@ The worst hold path at SS is a scan hop inside the block,
 ``u_axi_tracker.m_axi_araddr[7]_reg`` into the scan input of
 ``u_writer.g_slot[3].data[47]_reg``, and at FF an input,
 ``tile_tdata[332]`` into ``u_tile_rx.lane_delta8[180]_reg``. Both are
-within the 5 ps that the final ECO aims at, and the capture-clock step found
+below the 5 ps that the final ECO aims at, and the capture-clock step found
 no input path to move. The worst port register stands 43.2 ps from the mean
 at SS, within the 50 ps limit but closer to it than in R7, and the tree's
 spread rose from 134 to 145 ps. The run wrote ``runs/signoff.csv``, which is

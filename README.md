@@ -15,21 +15,21 @@ The picture is the final database of run R8, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-**Release 1.2 is the design of commit 3514f41, signed off by run R8:
-SIGNOFF PASS** (28 checks passed, none open and `signoff/pending` empty), and
-every own check passed (14 of 14). R8 is `SIGNOFF_RECORD=1 make signoff`
-from a fresh clean checkout of that commit, which writes the record and does
-not compare it, and `signoff run signoff/coot_hzp.toml --release` in the same
-checkout, with the `runs/signoff.csv` that R8 wrote, gave SIGNOFF PASS with
-the record compared (32 of 32 items). Run D5 found that a plain `make
-signoff` of 3514f41 fails the record check (28 passed, record 30 of 32),
-because that commit still holds release 1.1's record; its figures equal R8's
-record. R8's record is committed from 14fb08c on, and the commits after
-3514f41 change only documents and run records. A release run of a commit
-that holds R8's record, from a fresh clean checkout, has not been made at
-this commit. Release 1.1 (run R4) builds by `git checkout 7682cef && make
-signoff`: 181d580's design with R4's record (not run at 7682cef; 181d580
-itself holds release 1.0's record).
+**Release 1.2 is commit 36c6b69, signed off by run R9: SIGNOFF PASS** (29
+checks passed with the record compared, 32 of 32 items; none open and
+`signoff/pending` empty), and every own check passed (14 of 14). R9 is
+`make signoff` from a fresh clean checkout of 36c6b69, and `signoff run
+signoff/coot_hzp.toml --release` in the same checkout also gave SIGNOFF PASS
+(29 passed, record 32 of 32). 36c6b69 is the design of commit 3514f41 with
+the record of run R8 (`SIGNOFF_RECORD=1 make signoff` from a fresh clean
+checkout of 3514f41, which writes the record and does not compare it; SIGNOFF
+PASS, 28 checks). A plain `make signoff` of 3514f41 fails the record check,
+because that commit still holds release 1.1's record (run D5). R9's figures
+equal R8's, and its final database is the one that two other clean checkouts
+built (D5). The commits after 36c6b69 change only documents and run records.
+Release 1.1 (run R4) builds by `git checkout 7682cef && make signoff`:
+181d580's design with R4's record (not run at 7682cef; 181d580 itself holds
+release 1.0's record).
 Release 1.0 (commit 0f6693b, run R1) was not signed off.
 
 Release 1.2 adds region clock gates that stop the clock trunk at idle, a
@@ -40,7 +40,7 @@ clock earlier, and a flow whose database does not depend on the checkout's
 folder. It keeps release 1.1's outline: the outline is frozen at the RTL
 freeze, and the region gates' RTL places at 55.0% on it (run P7).
 
-| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | 1.2 (run R8) | 1.2 target |
+| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | 1.2 (runs R8 and R9) | 1.2 target |
 |---|---|---|---|
 | full rate | 17.99 mW | 15.03 mW | at most 16.0 mW |
 | idle | 2.54 mW (14.1%) | 0.86 mW (5.7%) | at most 10% |
@@ -50,9 +50,10 @@ freeze, and the region gates' RTL places at 55.0% on it (run P7).
 
 ## Targets and results
 
-Figures come from run R8 (commit 3514f41, the release run of 1.2), measured
-by `signoff` and the own checks on its final database. Release 1.1's
-figures are in `runs/r4_release.rst`. Runs are described in `runs/`.
+Figures come from run R8 (commit 3514f41), measured by `signoff` and the
+own checks on its final database; run R9 (commit 36c6b69, the release run of
+1.2) measured each of them again and found it the same
+(`runs/r9_release.rst`). Release 1.1's figures are in `runs/r4_release.rst`. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,7 +84,7 @@ figures are in `runs/r4_release.rst`. Runs are described in `runs/`.
 
 Closed in release 1.1 (R4): the RTL at 16 lanes, the bench with twelve runs, constraints for both modes, the flow to GDS, the hand-off views and the integration trial, with every sign-off and own check passed.
 
-Closed in release 1.2 (R8):
+Closed in release 1.2 (R8, R9):
 
 - Region clock gates above the unit gates (specification, Region gates), reviewed (DR-26 to DR-29); the bench passes unchanged, and coverage, mutants, gate-level simulation, equivalence, the reset X-check and the scan flush pass on the new design.
 - The clock tree derived from the 60 ps clock-pin edge (specification, Floorplan and clocking; runs C4 to C8), with early gates padded in rounds at the pad's measured 23 ps.
@@ -91,7 +92,7 @@ Closed in release 1.2 (R8):
 - Slew at its cause: repair bounds fanout at 30 loads with a 15% slew margin where nets are formed; no net needed a threshold move.
 - The outline of release 1.1, frozen in the flow, with the scan enable tree built by location (764 buffers and 58.5 um2, against 1,718 buffers and 341.7 um2 from repair, run P7).
 - Port budgets chosen on parasitics in every stage, as sign-off chooses them, and a final ECO that brings an input path's capture clock earlier where its data cells are at the slowest threshold.
-- Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 showed a second clean checkout of 2eed549 giving the same database through detailed route, and run D5 two clean checkouts of 3514f41 on another machine giving the same database at every stage through the final one (DEF, netlist and GDS layout), with R8's figures.
+- Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 showed a second clean checkout of 2eed549 giving the same database through detailed route, and run D5 two clean checkouts of 3514f41 on another machine giving the same database at every stage through the final one (DEF, netlist and GDS layout), with R8's figures; R9, a third clean checkout, built the same final database.
 - CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
 Open:
@@ -128,10 +129,10 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (17.5 minutes from a clean clone of 3514f41 with an empty HOME, 14 steps passed; 21.9 minutes for 14fb08c beside a layout run on 8 threads) |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (17.5 minutes from a clean clone of 3514f41 with an empty HOME, 14 steps passed; 20.8 minutes for 36c6b69 beside a layout run on 8 threads and a sign-off run) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
-| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R8 reached the GDS in 1 hour 51 minutes from a fresh clean checkout, and sign-off with the own checks took 41 minutes more) |
+| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R9 reached the GDS in 1 hour 35 minutes from a fresh clean checkout, and sign-off with the own checks took 40 minutes more); `SIGNOFF_RECORD=1 make signoff` writes `runs/signoff.csv` in place of comparing it |
 | `make views`, `make integration-trial` | the hand-off views and their trial |
 | `make power` | standard-cell power at idle, quarter and full rate on the routed database (`doc/power.rst`) |
 | `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`; not used in the release) |
