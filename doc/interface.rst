@@ -747,9 +747,9 @@ treated as a single access.
 
 * Word transfers (``ahb_hsize`` = 2) to a mapped register complete with OKAY.
   Reads never wait.
-* A transfer with any other size gets the two-cycle ERROR response
-  (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and has no
-  effect.
+* A transfer with any other size, to any address, gets the two-cycle ERROR
+  response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) at
+  once, without wait states, and has no effect.
 * Unmapped addresses read as zero and ignore writes, with OKAY. Unused bits of
   mapped registers read as zero and ignore writes.
 * A write to a configuration register (``SIZE``, ``RECT_COLS``,
@@ -761,6 +761,8 @@ treated as a single access.
 * A write takes effect at the end of its data phase. A read in the next
   transfer returns the updated register, including status bits that the write
   set or cleared (for example ``BUSY`` after an accepted start).
+* A read returns the register as it stands before the edge that samples its
+  address phase, with a write that ends on that edge applied.
 * While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
   low and no register is written.
 * A word address with ``ahb_haddr[1:0]`` not zero is outside the protocol. Its
@@ -879,12 +881,17 @@ are unknown after power-up until written.
    * - ``STATUS.DRAINING``
      - RO
      - 0
-     - The core drains the tile stream after a core reset.
+     - The core drains the tile stream, from the end of a core reset until the
+       drain ends.
    * - ``STATUS.CORE_RESET``
      - RO
      - live
      - The core domain is in reset, from the ``core_rst_n`` pin through a
        synchronizer.
+   * - ``ENTRIES``
+     - RO
+     - 0
+     - Entries acknowledged by the last completed job.
 
 ``BUSY``, ``DRAINING`` and ``CORE_RESET`` are read through synchronizers and
 lag the core by two to three fabric cycles. ``BUSY`` reads 1 while
@@ -919,9 +926,10 @@ Resets
    * - ``core_rst_n`` alone
      - 16 core cycles
      - Every core unit resets except the AXI tracker. A running job is aborted
-       without a done. ``tile_tready``, ``m_axi_bready`` and
-       ``m_axi_rready`` are low and no new AXI request is offered while it
-       lasts. The drain begins.
+       without a done. A done not yet recorded in ``STATUS`` may be dropped.
+       Every write of that job has its response either way.
+       ``tile_tready``, ``m_axi_bready`` and ``m_axi_rready`` are low and no
+       new AXI request is offered while it lasts. The drain begins.
    * - ``ahb_hresetn`` alone
      - 2 fabric cycles
      - The AHB registers reset except the configuration registers. A handshake
@@ -933,6 +941,9 @@ Resets
      - Everything resets, including the AXI tracker, whose AXI valids go low.
        No drain begins. Both clocks must run. The memory interconnect and the
        depth cache must be in reset too.
+
+Resets that overlap, nested or not, need the conditions of both together, and
+act as both together when they overlap by at least one fabric cycle.
 
 ``core_rst_n`` is asynchronous at the pin and is synchronized inside.
 ``ahb_hresetn`` is sampled on ``fabric_clk`` like any other AHB input.

@@ -519,8 +519,8 @@ The configuration copy is a qualified crossing. The source registers are
 written by earlier AHB transfers and cannot change while the request or the
 acknowledge is high, because a configuration write then gets wait states.
 They also keep their values through a fabric reset. The error flags and entry
-count are loaded one cycle before the done request rises and held until the
-acknowledge falls. The core takes a start only on a rising edge of the
+count are loaded on the edge on which the done request rises and held until
+the acknowledge falls. The core takes a start only on a rising edge of the
 synchronized request that it has seen low after its own reset, so a request
 left high across a core reset never starts a job.
 
