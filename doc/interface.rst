@@ -661,12 +661,16 @@ Writes
    * - ``m_axi_wlast``
      - 1
 
-Pairing is decided greedily in the order in which entries reach the writer. Two
-entries of one level at A and A + 8, with A 16-byte aligned, are written as one
-pair when they are consecutive in that order. An entry at A that is not the
-last of its level (row R1_k, column C1_k) waits for the next entry of any
-level, so the strobes depend on the entry order alone and never on timing.
-Every other entry is written alone with half the strobes. Byte lanes whose
+Two entries of one level at A and A + 8, with A 16-byte aligned, are written
+as one pair in two cases. A level-0 entry at A whose neighbour at A + 8 is
+written by the same job is always paired with it, whatever entries of other
+levels the writer receives between the two. Entries of levels 1 to 9 are
+paired greedily in the order in which entries reach the writer, with each such
+level-0 pair counted at the place of its second entry. They are paired when
+they are consecutive in that order, and an entry at A that is not the last of
+its level (row R1_k, column C1_k) waits for the next entry of any level. The
+strobes therefore depend on the job and the entry order alone and never on
+timing. Every other entry is written alone with half the strobes. Byte lanes whose
 strobe is low carry no defined data. The writer can offer AW before, with or
 after its W beat, and never waits for ``m_axi_awready`` to offer W or for
 ``m_axi_wready`` to offer AW. Up to 16 writes (AW accepted, response not yet

@@ -314,8 +314,12 @@ level would wait behind it and the engine could stop. A read is therefore
 issued only when its level's return buffer has space reserved for every needed
 entry of the whole burst, and ``m_axi_rready`` is high whenever the block is
 out of reset. The return buffers hold 8 entries for level 0 and 4 for each of
-levels 1 to 8. A level is granted a burst only when at least half its buffer
-is free, the levels are granted round robin, and at most 16 bursts are in
+levels 1 to 8. Each read context keeps the number of entries that its next
+burst can carry, capped at half its buffer (four entries at level 0, two
+above). A level is granted a burst only when that many entries of its buffer
+are free. A burst that its run or its 64-byte block cuts short, such as a
+single side entry or the last entries of a run, therefore waits only for its
+own entries. The levels are granted round robin, and at most 16 bursts are in
 flight. A queue of burst descriptors (level, first half and entry count)
 steers each returning beat to its level's buffer, which can take both entries
 of a beat in one cycle. The entry of a beat that is not needed (because the
@@ -331,8 +335,10 @@ Writer and job completion
 
 The writer takes at most one entry per cycle from the level engine's entry
 register, which is its input register, into an eight-entry FIFO. Its
-``entry_ready`` is registered and high while at least two FIFO slots are free.
-The entry's data goes into the FIFO when it is taken. Its address
+``entry_ready`` is registered and high while at least two FIFO slots are free,
+except in the cycle after a level-0 pair is completed (below).
+The entry's data goes into the FIFO when it is taken, or for a level-0 entry
+held for its neighbour when the neighbour is taken. Its address
 (base_k + 8 * (r * cols_k + c)) follows through four stages (level geometry,
 three partial products of row and column count, their first sum with the
 level base, the entry index) and reaches the FIFO five cycles after the entry.
@@ -340,12 +346,18 @@ The tracker's output register adds one cycle, so an entry written alone from
 an empty writer raises ``m_axi_awvalid`` and ``m_axi_wvalid`` six cycles after
 it entered the input register.
 
-Two entries of one level are paired into a full 16-byte write when they are
-consecutive in the writer's input at A and A + 8 with A 16-byte aligned. An
-entry whose index r cols_k + c is even and that is not the last of its level
-waits for the next entry of any level, so the pairing depends on the input
-order alone and never on timing. Every other entry is written alone with half
-the strobes. The writer stops at 16 unacknowledged writes, counting those still
+Two entries of one level at A and A + 8, with A 16-byte aligned, are paired
+into a full 16-byte write when they are consecutive in the FIFO. A level-0
+entry whose index r cols_0 + c is even, and whose neighbour at A + 8 is the
+next entry of level 0, is held in a park register when it is taken, and
+entries of other levels pass it into the FIFO. When the neighbour is taken,
+the held entry enters the FIFO and the neighbour follows in the next cycle,
+in which ``entry_ready`` is low. Such a level-0 pair is therefore always
+written as one, however the other levels fall between the two entries, and
+level 0 takes half a write per tile. In the FIFO an entry whose index is even
+and that is not the last of its level waits for the next entry of any level,
+so the pairing of levels 1 to 9 depends on the entry order alone and never on
+timing. Every other entry is written alone with half the strobes. The writer stops at 16 unacknowledged writes, counting those still
 held in the tracker. The AW, W and AR output registers belong to
 ``hzp_axi_tracker``, B and R are captured in registers, and ``m_axi_awready``
 and ``m_axi_wready`` only move a write between the tracker's output and skid
@@ -693,8 +705,9 @@ gates below it, or of registered signals that those strobes imply:
   a return buffer on ``beat_valid`` or its pop.
 * Writer: the enable of the writer's control gate, with ``accept`` replaced by
   ``entry_valid`` and ``issue`` by ``write_valid``, since an accept needs
-  ``entry_valid`` and an issue needs ``write_valid``. The stage, slot,
-  pairing and history gates open on ``accept``, a stage valid or ``issue``.
+  ``entry_valid`` and an issue needs ``write_valid``. The stage, slot, park,
+  pairing and history gates open on ``accept``, ``park_flush``, a stage valid
+  or ``issue``.
 * Configuration: a configuration register is written only in the data phase
   of a write, while ``phase_write`` is high.
 
@@ -1559,9 +1572,11 @@ Read-back return buffers
 A burst stays inside one 64-byte block, so it carries at most eight entries,
 and it is shortened further to the needed entries that its level's buffer can
 reserve when it is issued. The buffers hold 8 entries for level 0 and 4 for
-each of levels 1 to 8. Because a level is granted only when half its buffer is
-free, a burst on a long run carries at least four entries at level 0 and two
-above, unless the run or the block ends first. The top
+each of levels 1 to 8. A level is granted only when its buffer has room for
+all that its next burst can carry, up to half the buffer. A burst on a long
+run therefore carries at least four entries at level 0 and two above, unless
+the run or the block ends first, and a side entry is granted as soon as one
+entry is free, so all eight level-0 entries can be in flight. The top
 and bottom rows of a level are read once per job and cost only their read
 latency. A side column needs one entry per child row, two for a rectangle with
 both sides inside the surface. At the full tile rate and a read latency of T

@@ -412,6 +412,7 @@ module coot_hzp #(
     .test_enable    (scan_en),
     .job_start      (job_start),
     .cfg_width      (cfg_width),
+    .cfg_col_first  (cfg_col_first),
     .cfg_col_last   (cfg_col_last),
     .cfg_row_last   (cfg_row_last),
     .cfg_base       (cfg_base),

@@ -82,16 +82,18 @@ module hzp_readback (
   wire [8:0] writeback_col;
   wire       reserve;
   wire [3:0] reserve_count;
+  wire [2:0] writeback_need;
 
   genvar level;
   generate
     for (level = 0; level < LEVELS; level = level + 1) begin : g_context
       localparam [3:0] DEPTH = (level == 0) ? 4'd8 : 4'd4;
-      localparam [3:0] THRESHOLD = (level == 0) ? 4'd4 : 4'd2;
+      localparam [2:0] THRESHOLD = (level == 0) ? 3'd4 : 3'd2;
 
       reg [2:0] phase;
       reg [8:0] row;
       reg [8:0] col;
+      reg [2:0] need;
       reg [3:0] free;
 
       wire selected;
@@ -112,10 +114,12 @@ module hzp_readback (
           phase <= PHASE_DONE;
         end else if (job_start) begin
           phase <= PHASE_INIT;
+          need <= THRESHOLD;
         end else begin
           phase <= writeback_phase;
           row <= writeback_row;
           col <= writeback_col;
+          need <= writeback_need;
         end
       end
 
@@ -132,7 +136,7 @@ module hzp_readback (
       assign context_col[9*level +: 9] = col;
       assign free_flat[4*level +: 4] = free;
       assign eligible[level] = ~busy[level] & (phase != PHASE_DONE)
-                               & ((phase == PHASE_INIT) | (free >= THRESHOLD));
+                               & ((phase == PHASE_INIT) | (free >= {1'b0, need}));
     end
   endgenerate
 
@@ -260,6 +264,7 @@ module hzp_readback (
   reg [2:0] s2_next_phase;
   reg [8:0] s2_next_row;
   reg [8:0] s2_next_col;
+  reg [2:0] s2_run_entries;
 
   reg [2:0] next_phase;
   reg [8:0] next_row;
@@ -268,12 +273,14 @@ module hzp_readback (
   wire [8:0] segment_last;
   wire [2:0] index_low;
   wire       last_middle_row;
+  wire [9:0] run_entries;
   wire       s2_clock;
 
   assign segment_last = (s1_phase == PHASE_LEFT) ? s1_run_first :
                         (s1_phase == PHASE_RIGHT) ? s1_right_col : s1_run_last;
   assign index_low = s1_row[2:0] * s1_columns[2:0] + s1_col[2:0];
   assign last_middle_row = (s1_row == s1_last_row);
+  assign run_entries = {1'b0, s1_run_last} - {1'b0, s1_run_first} + 10'd1;
 
   // walk order: top run, then left and right singles row by row, then bottom run
   always @(*) begin
@@ -335,6 +342,7 @@ module hzp_readback (
     s2_next_phase <= next_phase;
     s2_next_row <= next_row;
     s2_next_col <= next_col;
+    s2_run_entries <= (run_entries < 10'd4) ? run_entries[2:0] : 3'd4;
   end
 
   // stage 3: burst size and context update
@@ -367,6 +375,38 @@ module hzp_readback (
   assign writeback_col = segment_done ? s2_next_col : s2_col + {5'd0, burst_entries};
   assign reserve = writeback & ~s2_init;
   assign reserve_count = burst_entries;
+
+  // entries that the level's next burst can carry, capped at half its buffer
+  // A level waits for this many free entries, so a burst that the run or the
+  // block cuts short, such as a side entry, does not wait for half a buffer.
+  wire [3:0] threshold;
+  wire [2:0] position;
+  wire [2:0] next_position;
+  wire [3:0] next_block_entries;
+  wire [9:0] next_remaining;
+  wire [2:0] next_need;
+  wire [2:0] first_index_low;
+  wire [1:0] first_beat;
+  wire [3:0] first_block_entries;
+  wire [2:0] first_need;
+  wire       next_side;
+
+  assign threshold = (s2_level == 4'd0) ? 4'd4 : 4'd2;
+  assign position = {block_beat, s2_index_low[0]};
+  assign next_position = position + burst_entries[2:0];
+  assign next_block_entries = 4'd8 - {1'b0, next_position};
+  assign next_remaining = s2_remaining - {6'd0, burst_entries};
+  assign next_need = (next_remaining < {6'd0, threshold}) ? next_remaining[2:0] :
+                     (next_block_entries < threshold) ? next_block_entries[2:0] : threshold[2:0];
+
+  assign first_index_low = s2_next_row[2:0] * s2_columns[2:0] + s2_next_col[2:0];
+  assign first_beat = s2_base_low + first_index_low[2:1];
+  assign first_block_entries = {3'd4 - {1'b0, first_beat}, 1'b0} - {3'd0, first_index_low[0]};
+  assign first_need = ({1'b0, s2_run_entries} < threshold) ? s2_run_entries :
+                      (first_block_entries < threshold) ? first_block_entries[2:0] : threshold[2:0];
+  assign next_side = (s2_next_phase == PHASE_LEFT) | (s2_next_phase == PHASE_RIGHT);
+
+  assign writeback_need = ~segment_done ? next_need : next_side ? 3'd1 : first_need;
 
   // stage 4: partial products of row times columns
   reg        s3_valid;

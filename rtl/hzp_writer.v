@@ -5,6 +5,7 @@ module hzp_writer (
 
   input  wire         job_start,
   input  wire [12:0]  cfg_width,
+  input  wire [8:0]   cfg_col_first,
   input  wire [8:0]   cfg_col_last,
   input  wire [8:0]   cfg_row_last,
   input  wire [359:0] cfg_base,
@@ -36,6 +37,7 @@ module hzp_writer (
 
   // job constants
   reg [8:0] columns_minus_one;
+  reg       full_width;
 
   wire job_clock;
 
@@ -47,13 +49,68 @@ module hzp_writer (
     .gated_clock (job_clock)
   );
 
+  wire [8:0] job_columns_minus_one;
+
+  assign job_columns_minus_one = cfg_width[12] ? 9'd511 : cfg_width[11:3] - {8'd0, ~|cfg_width[2:0]};
+
   always @(posedge job_clock) begin
-    columns_minus_one <= cfg_width[12] ? 9'd511 : cfg_width[11:3] - {8'd0, ~|cfg_width[2:0]};
+    columns_minus_one <= job_columns_minus_one;
+    full_width <= (cfg_col_first == 9'd0) & (cfg_col_last == job_columns_minus_one);
   end
 
   wire accept;
 
   assign accept = entry_valid & entry_ready;
+
+  // level-0 pairs
+  // An even level-0 entry whose neighbour comes next in its level waits here
+  // while entries of other levels pass it. It enters the fifo just ahead of
+  // the neighbour, so the two always leave as one write.
+  reg        park_valid;
+  reg        park_flush;
+  reg [8:0]  park_row;
+  reg [8:0]  park_col;
+  reg [63:0] park_data;
+
+  wire entry_even;
+  wire neighbour_next;
+  wire park_take;
+  wire pair_start;
+  wire from_park;
+  wire push;
+  wire park_clock;
+
+  wire [3:0]  push_level;
+  wire [8:0]  push_row;
+  wire [8:0]  push_col;
+  wire [63:0] push_data;
+
+  assign entry_even = ~(entry_col[0] ^ (entry_row[0] & ~columns_minus_one[0]));
+  assign neighbour_next = ~((entry_row == cfg_row_last) & (entry_col == cfg_col_last))
+                          & ((entry_col != cfg_col_last) | full_width);
+  assign park_take = accept & ~park_valid & (entry_level == 4'd0) & entry_even & neighbour_next;
+  assign pair_start = accept & park_valid & ~park_flush & (entry_level == 4'd0);
+  assign from_park = pair_start | park_flush;
+  assign push = from_park | (accept & ~park_take & ~pair_start);
+
+  assign push_level = from_park ? 4'd0 : entry_level;
+  assign push_row = from_park ? park_row : entry_row;
+  assign push_col = from_park ? park_col : entry_col;
+  assign push_data = from_park ? park_data : {entry_max, entry_min};
+
+  hzp_clock_gate u_park_gate (
+    .clock       (unit_clock),
+    .enable      (park_take | pair_start),
+    .reset       (1'b0),
+    .test_enable (test_enable),
+    .gated_clock (park_clock)
+  );
+
+  always @(posedge park_clock) begin
+    park_row <= entry_row;
+    park_col <= entry_col;
+    park_data <= {entry_max, entry_min};
+  end
 
   // stage a: level geometry
   reg       a_valid;
@@ -68,24 +125,24 @@ module hzp_writer (
   wire [8:0] level_columns_minus_one;
   wire       a_clock;
 
-  assign level_col_last = cfg_col_last >> entry_level;
-  assign level_row_last = cfg_row_last >> entry_level;
-  assign level_columns_minus_one = columns_minus_one >> entry_level;
+  assign level_col_last = cfg_col_last >> push_level;
+  assign level_row_last = cfg_row_last >> push_level;
+  assign level_columns_minus_one = columns_minus_one >> push_level;
 
   hzp_clock_gate u_a_gate (
     .clock       (unit_clock),
-    .enable      (accept),
+    .enable      (push),
     .reset       (1'b0),
     .test_enable (test_enable),
     .gated_clock (a_clock)
   );
 
   always @(posedge a_clock) begin
-    a_level <= entry_level;
-    a_row <= entry_row;
-    a_col <= entry_col;
+    a_level <= push_level;
+    a_row <= push_row;
+    a_col <= push_col;
     a_columns <= {1'b0, level_columns_minus_one} + 10'd1;
-    a_last <= (entry_row == level_row_last) & (entry_col == level_col_last);
+    a_last <= (push_row == level_row_last) & (push_col == level_col_last);
   end
 
   // stage b: partial products of row times columns
@@ -183,7 +240,7 @@ module hzp_writer (
       c_valid <= 1'b0;
       d_valid <= 1'b0;
     end else begin
-      a_valid <= accept;
+      a_valid <= push;
       b_valid <= a_valid;
       c_valid <= b_valid;
       d_valid <= c_valid;
@@ -224,8 +281,21 @@ module hzp_writer (
     end
   end
 
+  always @(posedge control_clock) begin
+    if (reset | job_start) begin
+      park_valid <= 1'b0;
+      park_flush <= 1'b0;
+    end else if (park_take | pair_start) begin
+      park_valid <= 1'b1;
+      park_flush <= pair_start;
+    end else if (park_flush) begin
+      park_valid <= 1'b0;
+      park_flush <= 1'b0;
+    end
+  end
+
   // entry fifo
-  // Data is stored when the entry is taken and the address five cycles
+  // Data is stored when the entry is pushed and the address five cycles
   // later, in the same order, so the fifo keeps two write pointers.
   wire [64*DEPTH-1:0] slot_data;
   wire [36*DEPTH-1:0] slot_address;
@@ -251,7 +321,7 @@ module hzp_writer (
 
       hzp_clock_gate u_data_gate (
         .clock       (unit_clock),
-        .enable      (accept & (data_pointer == slot)),
+        .enable      (push & (data_pointer == slot)),
         .reset       (1'b0),
         .test_enable (test_enable),
         .gated_clock (data_clock)
@@ -272,7 +342,7 @@ module hzp_writer (
       reg        pair;
 
       always @(posedge data_clock) begin
-        data <= {entry_max, entry_min};
+        data <= push_data;
       end
 
       always @(posedge address_clock) begin
@@ -335,9 +405,9 @@ module hzp_writer (
   wire [3:0] allocated_next;
 
   assign popped = {2'd0, issue_pair, issue & ~send_pair};
-  assign allocated_next = allocated + {3'd0, accept} - popped;
+  assign allocated_next = allocated + {3'd0, push} - popped;
 
-  assign control_enable = accept | a_valid | b_valid | c_valid | d_valid | issue | response_valid
+  assign control_enable = accept | park_flush | a_valid | b_valid | c_valid | d_valid | issue | response_valid
                           | transfer_error | axi_error | job_start;
 
   always @(posedge control_clock) begin
@@ -349,12 +419,12 @@ module hzp_writer (
       completed <= 4'd0;
       entry_ready <= 1'b1;
     end else begin
-      data_pointer <= data_pointer + {2'd0, accept};
+      data_pointer <= data_pointer + {2'd0, push};
       address_pointer <= address_pointer + {2'd0, d_valid};
       read_pointer <= read_pointer + popped[2:0];
       allocated <= allocated_next;
       completed <= completed + {3'd0, d_valid} - popped;
-      entry_ready <= (allocated_next <= DEPTH - 2);
+      entry_ready <= (allocated_next <= DEPTH - 2) & ~pair_start;
     end
   end
 
@@ -404,7 +474,7 @@ module hzp_writer (
   // unit gate, with write_valid standing in for issue
   hzp_clock_gate u_unit_gate (
     .clock       (clock),
-    .enable      (entry_valid | a_valid | b_valid | c_valid | d_valid | write_valid | response_valid
+    .enable      (entry_valid | park_flush | a_valid | b_valid | c_valid | d_valid | write_valid | response_valid
                   | transfer_error | axi_error | job_start),
     .reset       (reset),
     .test_enable (test_enable),
