@@ -66,6 +66,7 @@
       "tests/cases/partial.hex",
       "tests/cases/quarter.hex",
       "tests/cases/random_reset.hex",
+      "tests/cases/rate.hex",
       "tests/cases/workload.hex"
     ],
     "seconds": 30,

@@ -1063,7 +1063,8 @@ a run. A run is chosen by ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and is stopped by a watchdog if it hangs.
 
 The jobs of a run are read from ``tests/cases/NAME.hex``, which
-``model/make_cases.py`` writes from the reference model. A job holds its
+``model/make_cases.py`` writes from the reference model (``test=axi`` also
+reads ``rate.hex`` after its own jobs). A job holds its
 configuration, the beats of every tile, the old entries that read-back needs
 and every entry that the job must write. The memory model checks each write
 against its expected entry (value, strobes, written once, raster order within
@@ -1114,7 +1115,13 @@ read. The monitors check the following rules throughout:
      - 300-cycle, 1,000-cycle and 1,200-cycle read latency (the last two
        with three releases waiting at level 5 and at level 7), AW and then W
        held at the end of a job, random back-pressure and latency on every
-       channel, and error responses on B and R.
+       channel, and error responses on B and R. Then two jobs of raw tiles
+       from ``tests/cases/rate.hex``, each held to ``tile_cycles`` x
+       ``DECODE_LANES`` at most 64.64: a 4096 by 64 surface with 40-cycle
+       write responses (``wide_tile_cycles``, over the whole job), and a
+       rectangle 32 tiles wide whose level-0 side columns are read back with
+       448-cycle (14W) read latency (``readback_tile_cycles``, between tiles
+       n/4 and 3n/4).
    * - ``test=control``
      - Register map, widths and transfer sizes, invalid configurations,
        configuration writes during the start handshake, a start while busy,

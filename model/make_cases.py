@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench's job files, one per run, under tests/cases/."""
 
+import argparse
 import os
 import random
 import sys
@@ -35,7 +36,7 @@ def pack(fields):
 
 class Job:
     def __init__(self, name, width, height, rect=None, formats=None, values="depth", filler=True,
-                 order_error=None, tlast_error=None, old_style="random", seed=0, clear_value=None):
+                 order_error=None, tlast_error=None, old_style="random", seed=0, clear_value=None, old_pyramid=False):
         self.name = name
         self.width = width
         self.height = height
@@ -53,6 +54,7 @@ class Job:
         self.old_style = old_style
         self.seed = seed
         self.clear_value = clear_value
+        self.old_pyramid = old_pyramid
 
 
 def tile_samples(generator, style, fmt):
@@ -148,11 +150,13 @@ def build_job(job, bases, generator):
             beats.append((int.from_bytes(data, "little"), tuser, int(tlast), int(first)))
 
     geometry = job.geometry
-    old = {}
+    old = previous_pyramid(job, bases, generator) if job.old_pyramid else {}
     needed = {}
     for level, row, col in model.read_back_positions(geometry, job.rectangle):
         address = geometry.address(bases, level, row, col)
         needed[address] = level
+        if job.old_pyramid:
+            continue
         old[address] = old_entry(generator, job.old_style)
         partner = address ^ 8
         if partner not in old:
@@ -161,6 +165,16 @@ def build_job(job, bases, generator):
     if {read[3] for read in result.reads} != set(needed):
         raise AssertionError(f"{job.name}: read-back set disagrees with the model")
     return beats, old, needed, result
+
+
+def previous_pyramid(job, bases, generator):
+    """Every entry of the surface, as a full job over cleared tiles left them."""
+    geometry = job.geometry
+    full = model.Rectangle(0, geometry.tiles_wide - 1, 0, geometry.tiles_high - 1)
+    tiles = [(model.CLEARED, model.encode_tile(model.CLEARED, generator.randint(0x3C000000, 0x3F800000), []))
+             for _ in full.tiles()]
+    result = model.run_job(job.width, job.height, full, bases, tiles, {})
+    return {address: value for _, _, _, address, value in result.writes}
 
 
 def old_entry(generator, style):
@@ -281,6 +295,23 @@ def level7_queue_case():
     return job
 
 
+def readback_rate_case():
+    """Raw tiles on a rectangle 32 tiles wide, with the old pyramid of the whole surface.
+
+    The first column is odd and the last even, so level 0 reads back the
+    columns on both sides in every child row, two entries per tile row.
+    """
+    job = Job("side read-back at 14W", 512, 256, rect=(7, 38, 3, 28), formats=[model.RAW], filler=False,
+              old_pyramid=True)
+    rect = job.rectangle
+    row_first, row_last, _, _ = model.child_range(job.geometry, rect, 1)
+    sides = [(0, row, col) for row in range(row_first, row_last + 1) for col in (rect.col_first - 1, rect.col_last + 1)]
+    reads = set(model.read_back_positions(job.geometry, rect))
+    if rect.col_last - rect.col_first + 1 != 32 or not set(sides) <= reads:
+        raise AssertionError(f"{job.name}: columns {rect.col_first}..{rect.col_last}, level-0 side reads missing")
+    return job
+
+
 def runs():
     table = {}
     generator = random.Random(2024)
@@ -385,15 +416,30 @@ def runs():
             rounds.append(Job(f"round {index} {role}", width, height, rect=random_rectangle(generator, geometry),
                               values=generator.choice(["depth", "extreme"]), formats="runs"))
     table["random_reset"] = rounds
+
+    # jobs that the axi run adds after its own
+    table["rate"] = [
+        Job("full rate on a 4096-wide surface", 4096, 64, formats=[model.RAW], filler=False),
+        readback_rate_case(),
+    ]
     return table
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("names", nargs="*", metavar="RUN", help="write only these runs' files (default: every run)")
+    arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     folder = os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
+    table = runs()
+    unknown = sorted(set(arguments.names) - set(table))
+    if unknown:
+        parser.error(f"no run named {', '.join(unknown)}")
     total = 0
-    for number, (name, jobs) in enumerate(runs().items()):
+    for number, (name, jobs) in enumerate(table.items()):
+        if arguments.names and name not in arguments.names:
+            continue
         path, summary = write_run(folder, name, jobs, seed=101 + number, start=0x12_0000_0000 + number * 0x1_0000_0000)
         size = os.path.getsize(path)
         total += size

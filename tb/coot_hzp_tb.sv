@@ -1,8 +1,8 @@
 module coot_hzp_tb;
 
-  localparam int RECORDS = 32768;
+  localparam int RECORDS = 65536;
   localparam int MAX_JOBS = 64;
-  localparam int MAX_TILES = 8192;
+  localparam int MAX_TILES = 16384;
   localparam int LEVELS = 10;
 
   // edges from a tile's last beat to its entry's first AW or W valid
@@ -239,6 +239,7 @@ module coot_hzp_tb;
 
   // job files
   logic [539:0] records [0:RECORDS-1];
+  int record_count;
   int job_count;
   int job_width [MAX_JOBS];
   int job_height [MAX_JOBS];
@@ -287,18 +288,21 @@ module coot_hzp_tb;
     return $sformatf("level %0d row %0d column %0d", record[7:4], record[16:8], record[25:17]);
   endfunction
 
-  task automatic load_cases();
+  // a later file goes after the records, jobs and tiles already loaded
+  task automatic load_cases(input string name);
     string path;
     int index;
     int job;
+    int first_job;
+    int first_tile;
     logic [539:0] record;
     logic [36:0] key;
-    path = {"tests/cases/", test_name, ".hex"};
-    $readmemh(path, records);
+    path = {"tests/cases/", name, ".hex"};
+    $readmemh(path, records, record_count);
     job = -1;
-    job_count = 0;
-    tile_count = 0;
-    index = 0;
+    first_job = job_count;
+    first_tile = tile_count;
+    index = record_count;
     forever begin
       if (index >= RECORDS) begin
         fail($sformatf("%s holds no end record", path));
@@ -383,7 +387,9 @@ module coot_hzp_tb;
       endcase
       index++;
     end
-    $display("loaded %s: %0d jobs, %0d tiles, %0d records", path, job_count, tile_count, index);
+    $display("loaded %s: %0d jobs, %0d tiles, %0d records", path, job_count - first_job, tile_count - first_tile,
+             index - record_count);
+    record_count = index + 1;
   endtask
 
   function automatic logic [39:0] base_of(input int job, input int level);
@@ -1655,6 +1661,7 @@ module coot_hzp_tb;
 
   task automatic test_axi();
     int count;
+    int rate_job;
 
     // slow read answers
     slave_defaults();
@@ -1718,6 +1725,59 @@ module coot_hzp_tb;
     // after the read of level-7 column 0, so that read is answered later
     r_latency = 1200;
     run_job(7, FULL_RATE);
+
+    // full rate with slow write responses, then with slow side-column reads
+    rate_job = job_count;
+    load_cases("rate");
+    check_wide_rate(rate_job);
+    check_readback_rate(rate_job + 1);
+  endtask
+
+  function automatic real cycles_per_tile(input int job, input int from, input int to);
+    int first;
+    first = job_first_tile[job];
+    return real'(tile_first_edge[first + to] - tile_first_edge[first + from]) / real'(to - from);
+  endfunction
+
+  // a 4096-wide surface of raw tiles with every write answered 40 cycles late
+  task automatic check_wide_rate(input int job);
+    logic [31:0] id;
+    real tile_cycles;
+    slave_defaults();
+    b_latency = 40;
+    void'($value$plusargs("wide_write_latency=%d", b_latency));
+    ahb_read(REG_ID, id);
+    run_job(job, FULL_RATE);
+    tile_cycles = cycles_per_tile(job, 0, job_tiles[job] - 1);
+    $display("FIGURE wide_tile_cycles %0.2f", tile_cycles);
+    if (tile_cycles * real'(id[7:0]) > 64.64) begin
+      fail($sformatf("%0.2f cycles per tile at %0d lanes on a %0d-pixel-wide surface with %0d-cycle write responses",
+                     tile_cycles, id[7:0], job_width[job], b_latency));
+    end
+  endtask
+
+  // Both side columns read back at level 0, each read answered 14W cycles
+  // after its address for a rectangle W tiles wide. The rate is taken over the
+  // middle half of the job, away from the reads of the rows above and below.
+  task automatic check_readback_rate(input int job);
+    logic [31:0] id;
+    int width;
+    int count;
+    real tile_cycles;
+    width = job_col_last[job] - job_col_first[job] + 1;
+    slave_defaults();
+    b_latency = 8;
+    r_latency = 14 * width;
+    void'($value$plusargs("readback_read_latency=%d", r_latency));
+    ahb_read(REG_ID, id);
+    run_job(job, FULL_RATE);
+    count = job_tiles[job];
+    tile_cycles = cycles_per_tile(job, count / 4, 3 * count / 4);
+    $display("FIGURE readback_tile_cycles %0.2f", tile_cycles);
+    if (tile_cycles * real'(id[7:0]) > 64.64) begin
+      fail($sformatf("%0.2f cycles per tile at %0d lanes in the middle of a job %0d tiles wide with %0d-cycle reads",
+                     tile_cycles, id[7:0], width, r_latency));
+    end
   endtask
 
   task automatic expect_start_rejected(input logic [31:0] bit_expected, input string what);
@@ -2536,6 +2596,9 @@ module coot_hzp_tb;
     drain_end_generation = 0;
     sweep_offset = 0;
     cycle = 0;
+    record_count = 0;
+    job_count = 0;
+    tile_count = 0;
     writes_done = 0;
     read_beats_done = 0;
     slave_flush = 1'b1;
@@ -2611,7 +2674,7 @@ module coot_hzp_tb;
       "core_reset": watchdog_ns = 300000.0;
       default: watchdog_ns = 200000.0;
     endcase
-    load_cases();
+    load_cases(test_name);
 
     if (test_name == "random_reset") begin
       power_up_minimum();
