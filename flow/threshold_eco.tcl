@@ -183,8 +183,10 @@ mend_hold_data ""
 # behind four RVT buffers each) take their capture flop's clock earlier: the
 # cell nearest the flop on its clock path below the trunk that is not yet at
 # the fastest threshold moves to the next faster one, one level a round. A
-# move that costs setup below the margin or leaves hold worse anywhere is
-# moved back.
+# register of the port tree hangs straight on a tree buffer, and that leaf
+# buffer counts as below the trunk when it drives flops alone (run R10:
+# m_axi_arready into m_axi_arvalid_reg, -1.4 ps at FF). A move that costs
+# setup below the margin or leaves hold worse anywhere is moved back.
 # The data cells of paths that now miss, from the moved flops, then move as
 # above.
 proc clock_driver {pin} {
@@ -192,6 +194,18 @@ proc clock_driver {pin} {
     return [sta::sta_to_db_inst [$driver instance]]
   }
   return NULL
+}
+proc drives_flops_alone {inst} {
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] } {
+      return 0
+    }
+  }
+  return 1
 }
 proc faster_master {inst} {
   upvar #0 db db
@@ -226,7 +240,10 @@ for {set round 1} {$round <= 6} {incr round} {
     for {set level 0} {$level < 4 && $inst != "NULL"} {incr level} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(clkbuf|wire|delaybuf)} $name] || ![regexp {^(BUF|ICG)} $master] } {
+      if { [regexp {^(wire|delaybuf)} $name] || ![regexp {^(BUF|ICG)} $master] } {
+        break
+      }
+      if { [regexp {^clkbuf} $name] && !($level == 0 && [drives_flops_alone $inst]) } {
         break
       }
       if { [faster_master $inst] != "NULL" } {
