@@ -1121,7 +1121,8 @@ read. The monitors check the following rules throughout:
        write responses (``wide_tile_cycles``, over the whole job), and a
        rectangle 32 tiles wide whose level-0 side columns are read back with
        448-cycle (14W) read latency (``readback_tile_cycles``, between tiles
-       n/4 and 3n/4).
+       n/4 and 3n/4). ``+wide_write_latency=N`` and
+       ``+readback_read_latency=N`` set other latencies for the two jobs.
    * - ``test=control``
      - Register map, widths and transfer sizes, invalid configurations,
        configuration writes during the start handshake, a start while busy,
@@ -1555,13 +1556,28 @@ and eight at 8. A raw tile of 256 bytes in four beats then arrives at 64 bytes
 per cycle, the controller's 64 GB/s at 1.0 GHz. The specification's goal is
 ``tile_cycles`` x ``DECODE_LANES`` at most 64.64, within 1% of 64.
 
-A full-surface job writes 4/3 entries per tile. Level-0 entries come in
-raster order, so neighbouring even and odd columns pair into one write, and
-higher levels are mostly written alone, about 0.83 writes per tile or one
-write every 4.8 cycles. With 16 writes outstanding, the full rate holds while
-the mean write round trip (AW to B) stays below about 16 x 4.8 = 77 cycles.
+A full-surface job writes 4/3 entries per tile. The writer pairs every two
+neighbouring level-0 entries into one write, half a write per tile, and higher
+levels are mostly written alone, about 0.83 writes per tile over a job. The
+writes are not spread evenly, and the busiest tile rows set the bound. A tile
+row that completes parents at every level above 0 (the last row of a band of
+2^(L-1) rows, or of the surface) writes 0.5 + 0.5 + 0.25 + 0.125 + ... = about
+1.5 writes per tile, one write every 2.7 cycles at 16 lanes. Such a row lasts
+up to 512 tiles, far longer than the writer's FIFO and the release queues can
+absorb. With 16 writes outstanding, the full rate therefore holds while the
+write round trip (AW to B) stays below 16 x 4 / 1.5 = about 43 cycles at 16
+lanes and 85 cycles at 8 lanes.
+
+Run M1 measured this on the widest surface, 4096 x 64 pixels of raw tiles at
+full rate (the ``test=axi`` job with ``+wide_write_latency``): 3,439 writes
+for 4,096 tiles (0.84 per tile), of which the last tile row needs 767 for its
+512 tiles. At 16 lanes the job ran at 4.00 cycles per tile up to a 43-cycle round
+trip (write responses 42 cycles after AW and W) and within the 64.64 goal up
+to 47 cycles. At 8 lanes it ran at 8.00 cycles per tile up to a 91-cycle round
+trip and within the goal to 101 cycles.
+
 Partial updates also wait for read-back at the rectangle's side columns, and
-their rate depends on the read latency.
+their rate depends on the read latency (section Read-back return buffers).
 
 Scoreboard and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -1589,8 +1605,11 @@ latency. A side column needs one entry per child row, two for a rectangle with
 both sides inside the surface. At the full tile rate and a read latency of T
 cycles, a rectangle W tiles wide consumes two level-0 entries every 4W cycles,
 so 2T / (4W) entries must be in flight. Eight entries keep a rectangle at full
-rate while T is below 16W cycles. Narrower rectangles or longer latencies lower
-the rate but never stop the job.
+rate while T is below 16W cycles (32W at 8 lanes). Narrower rectangles or
+longer latencies lower the rate but never stop the job. Run M1 measured the
+rectangle of ``test=axi`` (W = 32, both side columns read at level 0) over the
+middle half of the job: 4.00 cycles per tile up to T = 496 (15.5W) and 4.11
+at T = 511, and at 8 lanes 8.00 up to T = 960 and 8.12 at T = 1,024.
 
 Power grid
 ~~~~~~~~~~
