@@ -15,6 +15,33 @@ proc scan_order_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# clock gates between a flop and its clock port
+proc scan_order_gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [string match BUF* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+
 proc scan_order_port_location {block name} {
   set box [[$block findBTerm $name] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -66,8 +93,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set previous $leaf
   }
 
-  # Inside a leaf, the nearest flop comes next. A synchronizer's first stage
-  # never ends the chain.
+  # Inside a leaf, the nearest flop comes next.
   set here [scan_order_port_location $block "scan_in\[$chain\]"]
   set order {}
   dict for {leaf members} $leaves {
@@ -89,16 +115,29 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set here [scan_order_location $inst]
     }
   }
-  if { [string match *stage1* [[lindex $order end] getName]] } {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if { ![string match *stage1* [[lindex $order $index] getName]] } {
-        break
-      }
-    }
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
+
+  # The last flop is a port register of scan_out, so it must not be a
+  # synchronizer's first stage, nor sit behind fewer clock gates than most
+  # flops of its chain, which puts it a gate level ahead of the other port
+  # registers (run R10: an ungated flop of a region, 86.6 ps before the mean
+  # at SS). The last flop that is neither ends the chain.
+  set depths [dict create]
+  foreach inst $order {
+    dict incr depths [scan_order_gate_depth $inst]
   }
+  set usual_depth [lindex [lsort -integer -decreasing -stride 2 -index 1 $depths] 0]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if { ![string match *stage1* [$inst getName]] && [scan_order_gate_depth $inst] == $usual_depth } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 972 "chain $chain has no flop that may end it"
+  }
+  set moved [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $moved
 
   # rewire the scan inputs, and the output buffer after the last flop
   set first_si [[lindex $flops 0] findITerm SI]
