@@ -9,10 +9,9 @@ bus. The ports, registers and their behaviour are given in the interface
 specification. These notes give what the partition and its software must
 provide, and what the hand-off views contain.
 
-Measured figures below come from run R8 (commit 3514f41, signed off), and
-each table that holds them names the run. Run R9, the release run of 1.2
-(commit 36c6b69, the same design with R8's record), built the same final
-database, and its integration trial gave the same eight flat figures. Release 1.1's figures are those
+Measured figures below come from run R12 (commit 4404c39, the release run
+of 1.3, signed off), and each table that holds them names the run. Release
+1.2's figures are those of run R8 (commit 3514f41) and release 1.1's those
 of run R4 (commit 181d580).
 The hand-off views and the integration trial are rebuilt from whatever
 layout the final run leaves, so these figures are to be read again from a
@@ -142,10 +141,10 @@ stop at the keep-out. The block's own M8 and M9 straps use the same pitch
 and cut arrays.
 
 The static drop inside the block, from ideal supplies at its M9 pins down to
-the M1 rails, is 5.6 mV or 0.80% of 0.7 V (VSS; VDD 5.1 mV, 0.72%) at
-24.9 mW on the testbench's workload at TT, about 36 mA per rail (run R8).
+the M1 rails, is 5.8 mV or 0.83% of 0.7 V (VSS; VDD 5.2 mV, 0.75%) at
+24.9 mW on the testbench's workload at TT, about 36 mA per rail (run R12).
 The specification allows the block 2% (14 mV). The partition's grid must
-deliver the M9 pins within the chip's drop budget less these 5.6 mV.
+deliver the M9 pins within the chip's drop budget less these 5.8 mV.
 
 Clocks
 ------
@@ -177,7 +176,7 @@ registers from the clock pin, midway between the early and the late arrival
 under the 5% derate, and the clock tree paths that the Liberty models carry
 for the rising edge, which have no derate.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run R8)
+.. list-table:: Insertion delay from the clock pin, in ps (run R12)
    :header-rows: 1
    :widths: 16 10 16 16 16 26
 
@@ -189,42 +188,42 @@ for the rising edge, which have no derate.
      - Model min / max
    * - ``core_clk``
      - SS
-     - 359.1
-     - 257.4
-     - 402.3
-     - 231.3 / 385.6
+     - 355.8
+     - 265.7
+     - 404.0
+     - 239.4 / 387.3
    * - ``core_clk``
      - TT
-     - 261.8
-     - 189.1
-     - 303.1
-     - 172.7 / 292.5
+     - 260.4
+     - 196.6
+     - 305.1
+     - 179.9 / 295.4
    * - ``core_clk``
      - FF
-     - 207.1
-     - 150.9
-     - 246.6
-     - 139.7 / 240.0
+     - 206.8
+     - 158.0
+     - 249.4
+     - 146.6 / 243.5
    * - ``fabric_clk``
      - SS
-     - 203.7
-     - 175.5
-     - 221.2
-     - 158.8 / 217.7
+     - 209.5
+     - 178.7
+     - 231.0
+     - 163.2 / 229.5
    * - ``fabric_clk``
      - TT
-     - 146.7
-     - 126.4
-     - 161.8
-     - 115.3 / 156.7
+     - 150.4
+     - 128.0
+     - 165.5
+     - 117.6 / 164.5
    * - ``fabric_clk``
      - FF
-     - 114.2
-     - 98.5
-     - 130.6
-     - 90.5 / 126.6
+     - 117.0
+     - 99.4
+     - 128.8
+     - 91.9 / 127.5
 
-The 16,247 ``core_clk`` registers (SRAM clock pins aside) and 511
+The 16,362 ``core_clk`` registers (SRAM clock pins aside) and 511
 ``fabric_clk`` registers are counted. ``build/views/coot_hzp_clocks.txt``
 holds these figures for both modes and the register that each budget counts
 from.
@@ -284,7 +283,7 @@ the mean arrival and no derate. The flat slacks come from the final netlist
 with its parasitics and the hand-off constraints, with the 5% derate and the
 driving cell, as sign-off times it.
 
-.. list-table:: Port budgets and their use, in ps (run R8)
+.. list-table:: Port budgets and their use, in ps (run R12)
    :header-rows: 1
    :widths: 22 10 10 10 24 24
 
@@ -297,49 +296,50 @@ driving cell, as sign-off times it.
    * - ``tile_*`` inputs
      - 650
      - 350
-     - 282
-     - 68.4 / 21.4
-     - 37.7 / 4.6
+     - 273
+     - 76.6 / 38.3
+     - 35.1 / 1.8
    * - ``tile_tready``
      - 650
      - 350
-     - 194
-     - 156.3 / 117.9
-     - 90.7 / 96.4
+     - 221
+     - 129.1 / 92.2
+     - 103.6 / 106.2
    * - ``m_axi_*`` inputs
      - 450
      - 550
-     - 445
-     - 104.8 / 68.1
-     - 39.2 / 5.9
+     - 428
+     - 122.4 / 85.4
+     - 35.5 / 0.4
    * - ``m_axi_*`` outputs
      - 450
      - 550
-     - 243
-     - 306.8 / 265.0
-     - 29.0 / 37.1
+     - 256
+     - 294.1 / 252.3
+     - 23.9 / 33.3
    * - ``ahb_*`` inputs
      - 2000
      - 2000
-     - 1033
-     - 966.9 / 679.9
-     - 24.2 / 5.5
+     - 1086
+     - 913.8 / 643.6
+     - 24.8 / 5.7
    * - ``ahb_*`` outputs, ``irq_done``
      - 2000
      - 2000
      - 266
-     - 1733.8 / 1706.1
-     - 33.8 / 42.2
+     - 1734.2 / 1707.1
+     - 30.8 / 38.9
 
-In run R8 the tightest setup path of the whole block is at a port,
-``tile_tvalid`` into ``u_tile_rx.tile_tready_reg`` (+21.4 ps at SS flat).
-The tightest hold path at SS is inside the block, from
-``u_axi_tracker.m_axi_araddr[7]_reg`` into the scan input of
-``u_writer.g_slot[3].data[47]_reg`` (+3.2 ps in both modes), and at FF it is
-at a port, ``tile_tdata[332]`` into ``u_tile_rx.lane_delta8[180]_reg``
-(+4.5 ps). The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
+In run R12 the tightest setup path of the whole block is inside it, from
+``u_readback.descriptor_read[1]_reg`` into
+``u_readback.g_return[8].u_fifo.data[86]_reg`` (+20.5 ps at SS flat). The
+tightest hold path at SS is inside the block too, from a level-2 release
+queue entry into ``u_level_engine.u_l2_pipe.written_data[57]_reg`` (+11.7 ps
+in both modes), and at FF it is at a port, ``m_axi_arready`` into
+``u_axi_tracker.m_axi_arvalid_reg`` (+0.4 ps), so the AXI and tile inputs
+keep under 2 ps of hold at FF flat. The flat figure for the AHB inputs is ``ahb_hresetn`` into the core's
 synchronizer against its 3 ns bound. Every port meets its budget flat and in
-the models in run R8, and no hold path misses inside the block.
+the models in run R12, and no hold path misses inside the block.
 
 Scan
 ----
@@ -357,7 +357,7 @@ synchronizer. Every port has a budget of 3 ns in shift, counted as in
 function from the mean clock arrival. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
 
-.. list-table:: Scan ports in shift, in ps (run R8, flat)
+.. list-table:: Scan ports in shift, in ps (run R12, flat)
    :header-rows: 1
    :widths: 30 14 14 21 21
 
@@ -369,13 +369,13 @@ constant in each mode and are not timed.
    * - ``scan_in``
      - 3000
      - 7000
-     - 6733.0
-     - 4.8
+     - 6719.6
+     - 5.4
    * - ``scan_out``
      - 3000
      - 7000
-     - 6616.9
-     - 44.2
+     - 6657.3
+     - 35.2
 
 Software
 --------
@@ -620,7 +620,7 @@ not route to the signal pins. ``make integration-trial-fault`` must see the
 trial fail on an abstract with ``tile_tvalid`` half a track off and on an SS
 model without ``tile_tvalid``.
 
-.. list-table:: Flat timing of the views against sign-off, in ps (run R8)
+.. list-table:: Flat timing of the views against sign-off, in ps (run R12)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -630,25 +630,25 @@ model without ``tile_tvalid``.
      - Setup at FF
      - Hold at FF
    * - ``func``, views
-     - 21.4
-     - 3.2
-     - 180.1
-     - 4.6
+     - 20.5
+     - 11.7
+     - 173.5
+     - 0.4
    * - ``func``, sign-off
-     - 21.4
-     - 3.2
-     - 180.1
-     - 4.5
+     - 20.5
+     - 11.7
+     - 173.5
+     - 0.4
    * - ``scan_shift``, views
-     - 5898.4
-     - 3.2
-     - 6389.1
-     - 4.6
+     - 5842.3
+     - 11.7
+     - 6354.6
+     - 0.4
    * - ``scan_shift``, sign-off
-     - 5898.4
-     - 3.2
-     - 6389.1
-     - 4.5
+     - 5842.3
+     - 11.7
+     - 6354.6
+     - 0.4
 
-On run R8 every model check and every budget passed, and all eight figures
+On run R12 every model check and every budget passed, and all eight figures
 agreed to within 0.1 ps.

@@ -80,45 +80,53 @@ cut short after 40,000 nets, and each of the three must fail.
 Results
 -------
 
-Run R8 (commit 3514f41) meets the idle limit by 9.3 points and the
-quarter-rate limit by 8.7 points, and draws 15.03 mW at full rate. Release
-1.1 (run R4) gave 17.99 mW, 14.1% and 36.6%. The difference is the clock
+Run R12 (commit 4404c39, release 1.3) meets the idle limit by 9.2 points
+and the quarter-rate limit by 8.6 points, and draws 15.09 mW at full rate.
+Release 1.2 (run R8) gave 15.03 mW, 5.7% and 31.3%; its design lacked the
+writer's park register and the read contexts' burst sizes. Release 1.1
+(run R4) gave 17.99 mW, 14.1% and 36.6%. The difference from 1.1 is the clock
 tree: eight region gates stop the trunk of a unit that has no work, and the
 tree below the gates is built from the clock-pin slew target instead of
 BUFx12 throughout (specification, Region gates and Floorplan and clocking).
 Every pin of the netlist carries simulated activity in all three runs, and
 the windows on the netlist match those of the RTL.
 
-.. list-table:: Release 1.1 against release 1.2, standard cells at TT, in mW
+.. list-table:: Releases 1.1, 1.2 and 1.3, standard cells at TT, in mW
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - 1.1 (run R4)
      - 1.2 (run R8)
-     - Target of 1.2
+     - 1.3 (run R12)
+     - Target
    * - full rate
      - 17.99
      - 15.03
+     - 15.09
      - at most 16.0
    * - idle
      - 2.54 (14.1%)
      - 0.86 (5.7%)
+     - 0.88 (5.8%)
      - at most 10%
    * - quarter rate
      - 6.58 (36.6%)
      - 4.70 (31.3%)
+     - 4.73 (31.4%)
      - at most 37%
    * - clock tree, full rate / idle
      - 6.16 / 2.27
      - 3.22 / 0.62
+     - 3.24 / 0.65
      -
    * - clock tree cells
      - 2,924
      - 2,284
+     - 2,342
      -
 
-.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R8)
+.. list-table:: Power at TT, 0.7 V, 25 C, in mW (run R12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -127,31 +135,31 @@ the windows on the netlist match those of the RTL.
      - Quarter rate
      - Idle
    * - clock tree
-     - 3.223
-     - 1.463
-     - 0.619
+     - 3.236
+     - 1.480
+     - 0.645
    * - sequential
-     - 6.062
-     - 1.715
+     - 6.076
+     - 1.717
      - 0.139
    * - combinational
-     - 5.741
-     - 1.523
-     - 0.097
+     - 5.775
+     - 1.533
+     - 0.096
    * - standard cells
-     - **15.027**
-     - **4.701**
-     - **0.855**
+     - **15.087**
+     - **4.730**
+     - **0.880**
    * - of which leakage
-     - 0.134
-     - 0.137
-     - 0.151
+     - 0.133
+     - 0.136
+     - 0.150
    * - SRAM, four macros (estimate)
      - 1.871
      - 0.852
      - 0.516
 
-.. list-table:: Standard-cell power ratios (run R8)
+.. list-table:: Standard-cell power ratios (run R12)
    :header-rows: 1
    :widths: 26 14 16 22 22
 
@@ -161,17 +169,17 @@ the windows on the netlist match those of the RTL.
      - Margin
      - Every-cycle power to remove (mW)
    * - idle / full rate
-     - 5.7%
+     - 5.8%
      - at most 15%
-     - 9.3 points
+     - 9.2 points
      - none
    * - quarter rate / full rate
-     - 31.3%
+     - 31.4%
      - at most 40%
-     - 8.7 points
+     - 8.6 points
      - none
 
-.. list-table:: Simulation windows and annotation (run R8)
+.. list-table:: Simulation windows and annotation (run R12)
    :header-rows: 1
    :widths: 20 20 14 20 26
 
@@ -184,23 +192,23 @@ the windows on the netlist match those of the RTL.
      - 711.5 to 3783.5
      - 3072.0
      - 711.5 to 3783.5
-     - 347,323 of 347,323 (100.00%)
+     - 350,976 of 350,976 (100.00%)
    * - ``test=quarter``
      - 703.5 to 3775.5
      - 3072.0
      - 703.5 to 3775.5
-     - 347,323 of 347,323 (100.00%)
+     - 350,976 of 350,976 (100.00%)
    * - ``test=idle``
      - 238.0 to 2238.0
      - 2000.0
      - 238.0 to 2238.0
-     - 347,323 of 347,323 (100.00%)
+     - 350,976 of 350,976 (100.00%)
 
 Idle power
 ----------
 
-At idle the clock tree takes 72% of the standard-cell power of run R8 and
-the clock pins of the ungated flip-flops another 11%. The combinational
+At idle the clock tree takes 73% of the standard-cell power of run R12 and
+the clock pins of the ungated flip-flops another 10%. The combinational
 logic only leaks. The table below splits the clock tree by position. The
 trunk runs from the clock ports down to the region gates, the gates that
 stay on it and the leaf buffers of the ungated flip-flops; neither the trunk
@@ -209,7 +217,7 @@ the same power in all three runs. Behind a closed gate the whole subtree is
 still: at idle every region gate is shut, so the gates below them and their
 buffers draw almost nothing.
 
-.. list-table:: Clock tree by position, in mW (run R8)
+.. list-table:: Clock tree by position, in mW (run R12)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -220,29 +228,29 @@ buffers draw almost nothing.
      - Idle
      - Share of idle
    * - root and trunk, above the gates
-     - 25
-     - 0.330
-     - 0.330
-     - 0.330
-     - 38.6%
+     - 26
+     - 0.343
+     - 0.343
+     - 0.343
+     - 39.0%
    * - clock gates
-     - 485
-     - 0.528
-     - 0.218
-     - 0.029
+     - 503
+     - 0.561
+     - 0.231
+     - 0.030
      - 3.4%
    * - buffers behind the gates
-     - 1,733
-     - 2.110
-     - 0.660
+     - 1,772
+     - 2.064
+     - 0.638
      - 0.004
      - 0.5%
    * - leaf buffers of ungated flops
      - 41
-     - 0.256
-     - 0.256
-     - 0.256
-     - 30.0%
+     - 0.268
+     - 0.268
+     - 0.268
+     - 30.4%
    * - dummy loads
      - 0
      - 0.000
@@ -250,30 +258,30 @@ buffers draw almost nothing.
      - 0.000
      - 0.0%
    * - clock tree
-     - 2,284
-     - 3.223
-     - 1.463
-     - 0.619
-     - 72.4%
+     - 2,342
+     - 3.236
+     - 1.480
+     - 0.645
+     - 73.3%
    * - ungated flops (sequential)
      - 99
-     - 0.112
+     - 0.111
      - 0.098
      - 0.091
-     - 10.7%
+     - 10.4%
 
 In run S3 the 552 ungated flip-flops (0.67 mW) and their 96 leaf buffers
 (0.87 mW) drew 1.54 mW at idle. Gating the control state (DR-25) left 130
 ungated flip-flops in R4, but its trunk of 177 BUFx12 reached all 361 gates
-and drew 1.76 mW in every cycle, 69% of idle. In R8 the trunk reaches the
+and drew 1.76 mW in every cycle, 69% of idle. In R12 the trunk reaches the
 eight region gates and their copies, the gates that stay on it and 99
-ungated flip-flops: 25 cells and 0.33 mW. The gates, 485 with the region
+ungated flip-flops: 26 cells and 0.34 mW. The gates, 503 with the region
 gates, the copies of wide gates and the pads' gates counted, draw 0.03 mW at
-idle, and the 1,733 buffers behind them 0.004 mW. The 41 leaf buffers of
-the ungated flip-flops (0.26 mW) and those flip-flops' clock pins (0.09 mW)
+idle, and the 1,772 buffers behind them 0.004 mW. The 41 leaf buffers of
+the ungated flip-flops (0.27 mW) and those flip-flops' clock pins (0.09 mW)
 are now most of what stays. Those flip-flops are synchronizers and handshake
 state that must see every edge (below). At full rate the leaves behind the
-gates draw 2.11 mW against R4's 3.79 mW: 1,733 cells, mostly BUFx4, against
+gates draw 2.06 mW against R4's 3.79 mW: 1,772 cells, mostly BUFx4, against
 2,339 BUFx12.
 
 Power that toggles in every cycle is part of the full-rate power as well, so
@@ -291,22 +299,22 @@ shift. A flip-flop counts as gated when the walk from its clock port through
 buffers and inverters passes a gate before it reaches the flip-flop's clock
 pin (``scripts/vt_mix.tcl``).
 
-.. list-table:: Flip-flops behind a clock gate (run R8)
+.. list-table:: Flip-flops behind a clock gate (run R12)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - flip-flops
-     - 16,758
+     - 16,873
    * - reached from a clock port
-     - 16,758
+     - 16,873
    * - behind a clock gate
-     - 16,659 (99.41%, at least 90%)
+     - 16,774 (99.41%, at least 90%)
    * - ungated
      - 99
 
-.. list-table:: Ungated flip-flops by block (run R8)
+.. list-table:: Ungated flip-flops by block (run R12)
    :header-rows: 1
    :widths: 12 18 8 62
 
@@ -352,7 +360,7 @@ flip-flop set by an event:
 * The valid and ready bits of the ports (``*_valid``, ``m_axi_*valid``,
   ``tile_tready``) follow their inputs in every cycle, and several of them
   are the enables of the gates behind them. The lanes' and the tree's valid
-  bits, ungated in R4, are behind gates in R8.
+  bits, ungated in R4, are behind gates since R8.
 * The tile receiver's sequencing state (``step``, ``credits``,
   ``beat_count``) and the job control's flags change on events of the port
   and of the job, and each group is under eight flip-flops.
@@ -369,7 +377,7 @@ moves cells to RVT where slack allows and to SLVT where a path needs it.
 ``scripts/vt_mix.tcl`` counts every standard cell, with taps, fillers, decaps
 and the SRAMs left out.
 
-.. list-table:: Threshold mix of the standard cells (run R8)
+.. list-table:: Threshold mix of the standard cells (run R12)
    :header-rows: 1
    :widths: 14 14 14 18 14 26
 
@@ -380,27 +388,27 @@ and the SRAMs left out.
      - Share
      - Limit
    * - LVT
-     - 89,141
-     - 94.43%
-     - 13,074.0
-     - 96.75%
+     - 89,926
+     - 94.12%
+     - 13,154.4
+     - 96.38%
      -
    * - RVT
-     - 4,781
-     - 5.06%
-     - 386.1
-     - 2.86%
+     - 5,301
+     - 5.55%
+     - 457.4
+     - 3.35%
      -
    * - SLVT
-     - 473
-     - 0.50%
-     - 53.4
-     - 0.40%
+     - 316
+     - 0.33%
+     - 36.9
+     - 0.27%
      - at most 25% of cells
    * - all
-     - 94,395
+     - 95,543
      -
-     - 13,513.5
+     - 13,648.7
      -
      -
 
@@ -414,16 +422,14 @@ on the database that ``make power`` measured. The RTL windows come from the
 ``report.json`` of the sign-off command, when it is given::
 
    make power
-   python3 scripts/power_figures.py --run R8 --report <report.json of the run>
+   python3 scripts/power_figures.py --run R12 --report <report.json of the run>
 
-Run R8 is ``SIGNOFF_RECORD=1 make signoff`` from a fresh clean checkout of
-commit 3514f41. Its power figures come from ``make power`` on its final
-database, after the final threshold ECO. Run R9, the release run of 1.2
-(``make signoff`` from a fresh clean checkout of commit 36c6b69, the same
-design with R8's record), built the same final database and gave the same
-standard-cell power at every rate and the same clock-tree split by position. Run R7 (the same RTL on an
-outline derived from its area, 26,685 um2, not signed off) gave 15.04 mW,
-5.8% and 31.4%.
+Run R12 is ``SIGNOFF_RECORD=1 make signoff`` from a fresh clean checkout of
+commit 4404c39, the release run of 1.3. Its power figures come from ``make
+power`` on its final database, after the final threshold ECO. Run R8 is the
+same for commit 3514f41 (release 1.2), and run R9, a fresh clean checkout of
+36c6b69 (that design with R8's record), built the same final database and
+gave the same standard-cell power at every rate.
 
 Only TT is measured. The simulation has no delays, so glitches are not
 simulated and combinational power is a lower bound. Scan shift is not

@@ -569,7 +569,7 @@ puts its own state into the enable. The synchronizers, the AHB bus and status
 registers, the job control, the tile receiver's handshake and the AXI
 tracker's handshake registers stay ungated. Above these gates, region gates
 stop whole units at idle (section Region gates). ``scan_en`` opens every gate
-in scan shift. The synthesized netlist has 369 clock gates, 8 of them region
+in scan shift. The synthesized netlist has 370 clock gates, 8 of them region
 gates.
 
 **Port registers.** The 512 data flops cannot take a gate enable from
@@ -650,8 +650,8 @@ level-1 banks, the level-2 and level-3-to-9 pipelines with ``u_l2`` and
      - ``job_start``, ``requesting``, the valids ``g_valid``, ``s1_valid`` to
        ``s5_valid`` and ``read_valid``, ``beat_valid``, any return-buffer pop
    * - ``u_writer.u_unit_gate``
-     - the whole writer (24 gates)
-     - ``entry_valid``, ``a_valid`` to ``d_valid``, ``write_valid``,
+     - the whole writer (25 gates)
+     - ``entry_valid``, ``park_flush``, ``a_valid`` to ``d_valid``, ``write_valid``,
        ``response_valid``, ``transfer_error``, ``axi_error``, ``job_start``
    * - ``u_ahb_regs.u_config_gate`` (``fabric_clk``)
      - ``SIZE``, ``RECT_COLS``, ``RECT_ROWS``, ``BASE_LO(k)`` and
@@ -1030,9 +1030,15 @@ cut into bands of equal count, and each chain is stitched through its band in
 a serpentine toward the east-edge pins. A port buffer drives every
 ``scan_out``. SDFH has only a QN output, so a chain inverts its data at every
 flop it passes, and a chain of odd length (every chain except chain 0) delivers
-its data inverted at ``scan_out``. No chain ends on a synchronizer's first
-stage, because that flop's output may be metastable in function and must load
-only the second stage, not a port wire. In scan shift (``scan_en`` = 1,
+its data inverted at ``scan_out``. Once the tree is built, each chain's hops
+are reordered so that consecutive flops share a leaf clock net. No chain ends
+on a synchronizer's first stage, because that flop's output may be metastable
+in function and must load only the second stage, not a port wire. The last
+flop is a port register of ``scan_out`` and must stand within 50 ps of the
+clock's mean arrival, so it is also one behind as many clock gates as most
+flops of its chain. An ungated flop of a gated region hangs one gate level
+higher, and one that ended a chain in run R10 stood 86.6 ps before the mean
+at SS. In scan shift (``scan_en`` = 1,
 ``scan_mode`` = 1) both clocks run at 10 ns, every clock gate (region gates
 included) is open and ``core_rst_n`` reaches the core without the
 synchronizer. The scan ports stand
@@ -1320,6 +1326,15 @@ every gate below it and every cycle in which an ungated register of the
 region can change. Only the clock power differs, and the testbench works at
 the ports. The equivalence proof that would set the mutant aside did not
 finish on the whole design, so it is counted as a survivor.
+
+The writer's park register (section Writer and job completion) adds a second
+survivor over all modules: ``park_flush`` stuck at 0 in the term ``accept |
+park_flush`` of the writer's control-gate enable, so that the draw catches 28
+of 30. The term is redundant. ``park_flush`` is high only in the cycle after
+a held entry's neighbour was taken, and that cycle's push of the held entry
+set ``a_valid``, which the same enable holds, so the control gate opens in
+that cycle whether or not the term is there. The control draw still catches
+19 of 20.
 
 Sizes and margins
 -----------------
@@ -1641,7 +1656,9 @@ Measured results
 Figures that only synthesis, layout and the testbench can give, with the run
 that gave each. Runs up to R4 precede the region gates and the clock tree of
 section Floorplan and clocking; runs C8 and R5 are the first of that design,
-and R8 is its release run, signed off.
+and R8 is its release run, signed off. Run R12 signs off release 1.3, which
+keeps level-0 pairs whole and grants read-back side entries at one free
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -1704,6 +1721,17 @@ and R8 is its release run, signed off.
    * - R9
      - the release run of 1.2: ``make signoff`` from a fresh clean checkout
        of 36c6b69 (3514f41's design with R8's record), the record compared
+   * - M1
+     - ``scripts/rate_sweep.sh``: the rate jobs of ``test=axi`` over write
+       and read latency at 16 and 8 lanes, on the RTL with level-0 pairs
+       kept whole and side entries granted at one free entry
+   * - R10
+     - ``make layout`` from a fresh clean checkout of fc7be85 (that RTL),
+       stopped in sign-off on input hold at FF and on a scan chain's last
+       flop
+   * - R12
+     - the release run of 1.3: ``SIGNOFF_RECORD=1 make signoff`` from a fresh
+       clean checkout of 4404c39, writing release 1.3's record
 
 P5 times the design after placement with ideal clocks and estimated
 parasitics. W1 runs the testbench's activity on the placed netlist without a
@@ -1712,9 +1740,9 @@ them. S1 measures the routed layout with extracted parasitics, and its power
 ratios use the final database with placement wire estimates. SRAM power rests
 on the typical-only fakeregfile view and the 2 mW per SRAM of the limits, so
 it is an estimate. R4 replaced the layout figures of S1, S3, S6 and R1 for
-release 1.1, and R8 replaces R4's for the design with region gates: it
-judges that layout in full, with its power ratios on the routed database and
-its extracted parasitics.
+release 1.1, R8 replaced R4's for the design with region gates, and R12
+replaces R8's for release 1.3: it judges that layout in full, with its power
+ratios on the routed database and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1739,19 +1767,20 @@ its extracted parasitics.
    * - gated flip-flops
      - at least 90%
      - 99.41% (99 ungated)
-     - R8
+     - R12
    * - utilization
      - 54%
-     - 54.2% at the freeze; 55.0% with the region gates
-     - P5, P7
+     - 54.2% at the freeze; 55.0% with the region gates, 55.4% in release
+       1.3
+     - P5, P7, R12
    * - die outline (um)
      - 3:2
      - 199.260 x 132.840
-     - P5, R8
+     - P5, R12
    * - die area (locked goal)
      - 26,469 to 26,470 um2
      - 26,469.7 um2
-     - R8
+     - R12
    * - worst setup slack, ``core_clk`` (SS, ideal clocks)
      - at least 0 ps
      - +6.6 ps
@@ -1782,20 +1811,21 @@ its extracted parasitics.
      - P5
    * - sustained ``tile_cycles`` x ``DECODE_LANES``
      - at most 64.64
-     - 4.00 x 16 = 64.0
-     - B2
+     - 4.00 x 16 = 64.0, also on the 4096 x 64 surface at a 40-cycle write
+       latency and on the 32-tile rectangle at 14W read latency
+     - B2, R12
    * - cycles from the last beat to the first write request
      - at most 15
      - 14 for every format
      - B2
    * - line and branch coverage
      -
-     - 99.79%, 99.46%
-     - R8
+     - 99.80%, 99.49%
+     - R12
    * - mutants caught, all and control
      - 26 of 30, 14 of 20
-     - 29 of 30, 19 of 20
-     - R8
+     - 28 of 30, 19 of 20
+     - R12
    * - standard-cell power, full rate (TT)
      -
      - 11.861 mW
@@ -1814,54 +1844,55 @@ its extracted parasitics.
      - W1
    * - clock tree: ``core_clk`` insertion delay and skew (SS)
      -
-     - 359 ps, 145 ps
-     - R8
+     - 356 ps, 138 ps
+     - R12
    * - port registers against the mean tree arrival
      - within 50 ps
-     - 43.2 ps (``u_axi_tracker.b_in_error_reg``, SS)
-     - R8
+     - 48.2 ps (``u_axi_tracker.r_in_valid_reg``, SS)
+     - R12
    * - clock-pin slew (TT)
      - at most 60 ps
-     - 41.6 ps
-     - R8
+     - 39.0 ps
+     - R12
    * - routing (overflow, violations)
      - clean
      - no overflow, 0 violations
-     - R8
+     - R12
    * - placed cells, taps and SRAMs aside, after routing
      - at most 100,000
-     - 94,395
-     - R8
+     - 95,543
+     - R12
    * - cell and SRAM area, utilization
      - 54% at the freeze
-     - 13,514 um2 of cells and 1,124 um2 of SRAMs, 57.2% of the 25,757 um2
+     - 13,649 um2 of cells and 1,124 um2 of SRAMs, 57.7% of the 25,757 um2
        core with the taps
-     - R8
+     - R12
    * - setup slack, extracted (SS)
      - at least 0 ps
-     - +21.4 ps (``tile_tvalid`` into ``u_tile_rx.tile_tready_reg``)
-     - R8
+     - +20.5 ps (``u_readback.descriptor_read[1]_reg`` into
+       ``u_readback.g_return[8].u_fifo.data[86]_reg``)
+     - R12
    * - hold slack, extracted (SS, FF)
      - at least 0 ps
-     - +3.2 ps, +4.5 ps
-     - R8
+     - +11.7 ps, +0.4 ps
+     - R12
    * - slew at every pin (SS, TT, FF)
      - at most 0.32 ns
-     - within at every corner, worst 0.2936 ns at SS
-     - R8
+     - within at every corner, worst 0.2912 ns at SS
+     - R12
    * - static IR drop, VDD and VSS
      - at most 2% (14 mV)
-     - 0.80% (5.6 mV, VSS)
-     - R8
+     - 0.83% (5.8 mV, VSS)
+     - R12
    * - total power on the workload, SRAMs included (TT, extracted)
      -
      - 24.9 mW
-     - R8
+     - R12
    * - idle and quarter-rate standard-cell power / full (TT, extracted)
      - at most 15% and 40%
-     - 5.7% and 31.3%
-     - R8
+     - 5.8% and 31.4%
+     - R12
    * - threshold mix, cells
      - SLVT at most 25%
-     - LVT 94.43%, RVT 5.06%, SLVT 0.50%
-     - R8
+     - LVT 94.12%, RVT 5.55%, SLVT 0.33%
+     - R12

@@ -468,10 +468,44 @@ SRAMs where a run recorded it.
      - 14,637 (cells 13,514, SRAMs 1,124)
      - 94,395
      - ``r9_release.rst``
+   * - R10
+     - sign-off of the rate mends; stopped on input hold at FF, then on
+       the port skew of a scan chain's last flop
+     - +22.6
+     - 0
+     - -1.4 fast, then +0.7 fast after the final-stage rerun (sign-off)
+     - 0
+     - 0
+     - 55.4% placed
+     - not recorded
+     - not recorded
+     - ``r10_release.rst``
+   * - R11
+     - tree stage to detailed route in R10's checkout; stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 55.4% placed
+     - not recorded
+     - not recorded
+     - ``r10_release.rst``
+   * - R12
+     - release run of 1.3, SIGNOFF PASS
+     - +20.5
+     - 0
+     - +11.7 slow, +0.4 fast (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 57.7% with taps (die of 26,469.7 um2)
+     - 14,772 (cells 13,649, SRAMs 1,124)
+     - 95,543
+     - ``r10_release.rst``
 
 
 The synthesized netlist of P5 has 89,114 cells and 16,755 flops (run S5 in
-the specification). ``floorplan.png`` is the final database of R8, drawn by ``make
+the specification). ``floorplan.png`` is the final database of R12, drawn by ``make
 floorplan-picture``. ``routed.png`` is the routed database of
 C2 without its power grid, and ``placed.png`` the placed database of P5, both
 drawn by
@@ -500,3 +534,11 @@ the rate and 11.861 mW at full rate, ratios of 7.7% and 32.4%; the four SRAMs
 drew 0.52, 0.85 and 1.87 mW. These are estimates: the database has no clock
 tree, so clock buffers and their switching are missing, and the parasitics
 are placement estimates.
+
+Run M1
+------
+
+M1 is ``scripts/rate_sweep.sh``: the two rate jobs of ``test=axi`` over
+write and read latency at 16 and 8 lanes, on the RTL and bench of commit
+eda69c6 (``m1_rate.rst``). It does not lay anything out, so it has no row
+above.

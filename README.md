@@ -11,74 +11,80 @@ slave on a 250 MHz fabric clock. It is one flat ASAP7 macro of 199.260 x
 
 ![floorplan](runs/floorplan.png)
 
-The picture is the final database of run R8, drawn by `make
+The picture is the final database of run R12, drawn by `make
 floorplan-picture`: the units by colour, the four SRAMs in the middle band
 and the pins on each edge.
 
-**Release 1.2 is commit 36c6b69, signed off by run R9: SIGNOFF PASS** (29
-checks passed with the record compared, 32 of 32 items; none open and
-`signoff/pending` empty), and every own check passed (14 of 14). R9 is
-`make signoff` from a fresh clean checkout of 36c6b69, and `signoff run
-signoff/coot_hzp.toml --release` in the same checkout also gave SIGNOFF PASS
-(29 passed, record 32 of 32). 36c6b69 is the design of commit 3514f41 with
-the record of run R8 (`SIGNOFF_RECORD=1 make signoff` from a fresh clean
-checkout of 3514f41, which writes the record and does not compare it; SIGNOFF
-PASS, 28 checks). A plain `make signoff` of 3514f41 fails the record check,
-because that commit still holds release 1.1's record (run D5). R9's figures
-equal R8's, and its final database is the one that two other clean checkouts
-built (D5). The commits after 36c6b69 change only documents and run records.
-Release 1.1 (run R4) builds by `git checkout 7682cef && make signoff`:
-181d580's design with R4's record (not run at 7682cef; 181d580 itself holds
-release 1.0's record).
-Release 1.0 (commit 0f6693b, run R1) was not signed off.
+**Release 1.3 is commit 0ca5184, signed off by run R12: SIGNOFF PASS** (28
+checks passed; none open and `signoff/pending` empty), and every own check
+passed (14 of 14). R12 is `SIGNOFF_RECORD=1 make signoff` from a fresh clean
+checkout of commit 4404c39 with an empty build folder, which writes the
+record in place of comparing it, and 0ca5184 is 4404c39 with R12's record in
+`runs/signoff.csv`. `signoff run signoff/coot_hzp.toml --release` in R12's
+checkout brought to 0ca5184 gave SIGNOFF PASS (29 passed, the record
+compared, 34 of 34 items). A plain `make signoff` from a fresh clean checkout
+of 0ca5184 was not run. The commits after 0ca5184 change only
+documents and run records.
+Release 1.2 (runs R8 and R9) builds by `git checkout 36c6b69 && make
+signoff`, release 1.1 (run R4) by `git checkout 7682cef && make signoff`
+(not run at 7682cef), and release 1.0 (commit 0f6693b, run R1) was not
+signed off.
 
-Release 1.2 adds region clock gates that stop the clock trunk at idle, a
-clock tree derived from the clock-pin slew target, fanout bounds where nets
-are formed, a scan enable tree built by location, port budgets chosen on
-parasitics in every stage, a final ECO that brings an input path's capture
-clock earlier, and a flow whose database does not depend on the checkout's
-folder. It keeps release 1.1's outline: the outline is frozen at the RTL
-freeze, and the region gates' RTL places at 55.0% on it (run P7).
+Release 1.3 keeps the full tile rate where release 1.2 lost it at moderate
+memory latency. The writer keeps every two neighbouring level-0 entries in
+one write, whatever entries of other levels arrive between them, and
+read-back grants a level as soon as its buffer has room for what its next
+burst can carry, so a side entry waits for one free entry instead of half
+the buffer. On a 4096 x 64 surface with a 40-cycle write latency the block
+now runs at 4.00 cycles per tile with 3,439 writes for 4,096 tiles (1.2:
+4.06 and 4,136), and a rectangle 32 tiles wide keeps the full rate up to a
+read latency of 15.5W, where 1.2 ran at 6.02 cycles per tile already at 14W (run M1). The flow gained two fixes
+that the new layout needed (run R10): the final ECO may move a port
+register's leaf tree buffer to bring an input path's capture clock earlier,
+and no scan chain ends on a flop that stands a clock gate level early. The
+outline is release 1.1's, and the design places at 55.4% on it.
 
-| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | 1.2 (runs R8 and R9) | 1.2 target |
-|---|---|---|---|
-| full rate | 17.99 mW | 15.03 mW | at most 16.0 mW |
-| idle | 2.54 mW (14.1%) | 0.86 mW (5.7%) | at most 10% |
-| quarter rate | 6.58 mW (36.6%) | 4.70 mW (31.3%) | at most 37% |
-| clock tree at full rate / idle | 6.16 / 2.27 mW | 3.22 / 0.62 mW | |
-| hold buffers at the tree stage / global route | 3,641 / 1,602 (R3) | 4,151 / 161 | |
+| Standard-cell power at TT, routed and extracted (`make power`) | 1.1 (run R4) | 1.2 (runs R8 and R9) | 1.3 (run R12) | target |
+|---|---|---|---|---|
+| full rate | 17.99 mW | 15.03 mW | 15.09 mW | at most 16.0 mW |
+| idle | 2.54 mW (14.1%) | 0.86 mW (5.7%) | 0.88 mW (5.8%) | at most 10% |
+| quarter rate | 6.58 mW (36.6%) | 4.70 mW (31.3%) | 4.73 mW (31.4%) | at most 37% |
+| clock tree at full rate / idle | 6.16 / 2.27 mW | 3.22 / 0.62 mW | 3.24 / 0.65 mW | |
+| hold buffers at the tree stage / global route | 3,641 / 1,602 (R3) | 4,151 / 161 | 4,230 / 366 | |
 
 ## Targets and results
 
-Figures come from run R8 (commit 3514f41), measured by `signoff` and the
-own checks on its final database; run R9 (commit 36c6b69, the release run of
-1.2) measured each of them again and found it the same
-(`runs/r9_release.rst`). Release 1.1's figures are in `runs/r4_release.rst`. Runs are described in `runs/`.
+Figures come from run R12 (commit 4404c39, the release run of 1.3), measured
+by `signoff` and the own checks on its final database, and the rate sweep
+from run M1 (`runs/m1_rate.rst`). Release 1.2's figures are in
+`runs/r8_release.rst` and release 1.1's in `runs/r4_release.rst`. Runs are
+described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +21.4 ps (`tile_tvalid` into `u_tile_rx.tile_tready_reg`) | R8 |
-| hold, every mode and corner | at least 0 | +3.2 ps at SS (a scan hop into `u_writer.g_slot[3].data[47]_reg`), +4.5 ps at FF (`tile_tdata[332]`) | R8 |
-| fabric clock | 250 MHz | met at every corner | R8 |
-| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) | R8 |
-| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R8 |
-| placed cells | ceiling 100,000 | 94,395 routed | R8 |
-| outline | 3:2, die 26,469 to 26,470 um2 (locked goal) | 199.260 x 132.840 um, 26,469.7 um2 | R8 |
-| utilization | 54% at the freeze | 54.2% at the freeze (P5); 55.0% placed with the region gates, 57.2% routed | P5, P7, R8 |
-| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 534 mm of wire | R8 |
-| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 359 ps mean arrival at SS, 145 ps spread; port registers within 43.2 ps | R8 |
-| clock-pin slew | 60 ps at TT | 41.6 ps | R8 |
-| slew at every pin | 0.32 ns (0.30 ns aimed at) | worst 0.2936 ns at SS, 0.2060 at TT, 0.1902 at FF; no net needed a threshold move | R8 |
-| DRC, LVS | sign-off | pass | R8 |
-| static IR drop | 2% | 0.80% (VSS), 0.72% (VDD) at 24.9 mW (SRAMs an estimate) | R8 |
-| SLVT share | at most 25% of cells | 0.50% | R8 |
-| flops behind a clock gate | at least 90% | 99.41% | R8 |
-| standard-cell power, full rate | at most 16.0 mW (1.2 target) | 15.03 mW | R8 |
-| idle power / full load | at most 15% (1.2 target 10%) | 5.7% | R8 |
-| quarter rate / full load | at most 40% (1.2 target 37%) | 31.3% | R8 |
-| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.79%, branches 99.46%, mutants 29/30 and 19/20 | R8 |
-| RTL against the final netlist, equivalence | sign-off | pass | R8 |
-| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R8 |
+| core clock, setup | 1.0 GHz at SS, extracted, 5% OCV | +20.5 ps (`u_readback.descriptor_read[1]_reg` into `u_readback.g_return[8].u_fifo.data[86]_reg`) | R12 |
+| hold, every mode and corner | at least 0 | +0.4 ps at FF (`m_axi_arready` into `u_axi_tracker.m_axi_arvalid_reg`), +11.7 ps at SS | R12 |
+| fabric clock | 250 MHz | met at every corner | R12 |
+| sustained rate | `tile_rate` at most 64.64 | 4.00 cycles per tile at 16 lanes (64.0) on the workload, on the 4096 x 64 surface at a 40-cycle write latency and on the 32-tile rectangle at a 448-cycle (14W) read latency | R12, M1 |
+| rate against memory latency | full rate to a write round trip of 43 cycles (16 lanes) and 85 (8 lanes) on the widest surface, and to a read latency of 16W | 43 and 91 cycles; reads to 15.5W at 16 lanes and 31W at 8 | M1 |
+| level-0 latency | 15 cycles at the ports | 14 cycles for every format | R12 |
+| placed cells | ceiling 100,000 | 95,543 routed | R12 |
+| outline | 3:2, die 26,469 to 26,470 um2 (locked goal) | 199.260 x 132.840 um, 26,469.7 um2 | R12 |
+| utilization | 54% at the freeze | 54.2% at the freeze (P5); 55.4% placed, 57.7% routed | P5, R12 |
+| routing | M2 to M7, no overflow, no violation | no overflow, 0 violations, 536 mm of wire | R12 |
+| clock tree | balanced, port registers within 50 ps of the mean | `core_clk` 355.8 ps mean arrival at SS, 138.4 ps spread; port registers within 48.2 ps (`u_axi_tracker.r_in_valid_reg`) | R12 |
+| clock-pin slew | 60 ps at TT | 39.0 ps | R12 |
+| slew at every pin | 0.32 ns (0.30 ns aimed at) | worst 0.2912 ns at SS, 0.2106 at TT, 0.1978 at FF | R12 |
+| DRC, LVS | sign-off | pass | R12 |
+| static IR drop | 2% | 0.83% (VSS), 0.75% (VDD) at 24.9 mW (SRAMs an estimate) | R12 |
+| SLVT share | at most 25% of cells | 0.33% | R12 |
+| flops behind a clock gate | at least 90% | 99.41% | R12 |
+| standard-cell power, full rate | at most 16.0 mW | 15.09 mW | R12 |
+| idle power / full load | at most 15% (1.2 target 10%) | 5.8% | R12 |
+| quarter rate / full load | at most 40% (1.2 target 37%) | 31.4% | R12 |
+| bench, coverage, mutants, gate-level simulation | sign-off bars | pass; lines 99.80%, branches 99.49%, mutants 28/30 and 19/20 | R12 |
+| RTL against the final netlist, equivalence | sign-off | pass | R12 |
+| scan flush of all 16 chains | own script | pass on the final netlist, fails on an opened chain | R12 |
 
 ## Closed and open
 
@@ -95,13 +101,24 @@ Closed in release 1.2 (R8, R9):
 - Repeatability: mirroring is left out and the netlist carries no source paths (runs D1, D2); run D3 showed a second clean checkout of 2eed549 giving the same database through detailed route, and run D5 two clean checkouts of 3514f41 on another machine giving the same database at every stage through the final one (DEF, netlist and GDS layout), with R8's figures; R9, a third clean checkout, built the same final database.
 - CI runs the constraint checks beside the floorplan and the early sign-off on the global placement.
 
+Closed in release 1.3 (M1, R10, R12):
+
+- Level-0 pairs kept whole: the writer holds an even level-0 entry whose neighbour is the job's next level-0 entry while entries of other levels pass it (specification, Writer and job completion; interface, Writes). Level 0 takes half a write per tile.
+- Read-back side entries at one free entry: each read context keeps what its next burst can carry, capped at half its buffer, and is granted once that much is free (specification, Read-back and Read-back return buffers).
+- The Rate section's bound derived from the busiest tile rows (about 1.5 writes per tile in a row that completes a parent at every level) and measured on the 4096-pixel surface at 16 and 8 lanes (run M1).
+- The bench's `test=axi` run holds both cases: on the RTL of 78b5209 it fails with 4.06 and 6.02 cycles per tile, on the mended RTL it passes at 16 and at 8 lanes.
+- The final ECO's capture-clock step also moves a port register's leaf tree buffer (R10: two input hold misses of 1.4 and 1.1 ps at FF), and the scan order ends every chain on a flop behind the usual number of clock gates (R10: `scan_out[1]`'s register 86.6 ps before the mean).
+- The interface states what a core reset does to a done not yet in `STATUS`, transfer sizes at any address, `ENTRIES` access, the edge that a read reflects, overlapping resets and `DRAINING` during a core reset, and the specification no longer says that the done status is loaded a cycle before the request.
+
 Open:
 
-- Hold keeps only 3.2 ps at SS and 4.5 ps at FF in R8, less than the 5 ps that the final ECO aims at, and the worst port register stands 43.2 ps from the mean at SS against the 50 ps limit (32.4 ps in R7).
-- The TT clock-pin edge is measured only by sign-off (41.6 ps in R8); the flow's own report gives SS and FF.
-- 31 flops (counted in R7) hang straight on a region gate or its copies and stand about one gate level early (in R8 the `core_clk` registers span 257.4 to 402.3 ps at SS around a mean of 359.1 ps; none of the 31 is a port register). A trial that padded their leaf nets stopped on `insert_buffer` with load pins, which left the pins on the old net in the tree stage and crashed naming the buffer in a session of its own.
-- Two control mutants survive: the level-9 queue pointer bit and `u_decode_gate`'s enable stuck at 1 (a gate held open changes no output), both argued in the specification. The bench is locked, so neither got a new test.
-- `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), left as run.
+- Hold keeps only 0.4 ps at FF in R12 (`m_axi_arready` into `u_axi_tracker.m_axi_arvalid_reg`; the flow's own clock report reads -0.2 ps there), far below the 5 ps that the final ECO aims at, and the worst port register stands 48.2 ps from the mean at SS against the 50 ps limit (43.2 ps in R8).
+- A rerun of the clock-tree stage in a build folder where it has run before starts from the chain order that the previous run wrote, because `flow/scan_order.tcl` reads and rewrites the same chain report. Such a rerun does not repeat a fresh run: R11 (R10's checkout brought to 4404c39) gave 4,224 hold buffers at the tree stage where R12 gave 4,230 from the same placement, and was stopped. Releases are built from fresh checkouts; the fix is not made.
+- The TT clock-pin edge is measured only by sign-off (39.0 ps in R12); the flow's own report gives SS and FF.
+- 31 flops (counted in R7) hang on a region gate or its copies and stand about one gate level early. The scan order keeps them off the chain ends, and every port register stands within 48.2 ps of the mean in R12. A trial that padded their leaf nets stopped on `insert_buffer` with load pins.
+- Three mutants survive, each argued in the specification as changing no output: the level-9 queue pointer bit (control draw), `u_decode_gate`'s enable stuck at 1, and `park_flush` stuck at 0 in the writer's control-gate enable, a term that `a_valid` already covers in the only cycle in which it is high. No test can catch them, and the design keeps them.
+- The bench passes at 16 lanes only: several runs compare `ID` with the 16-lane value, and its rule that `tile_tready` rises only after `tile_tvalid` is stricter than the interface's (from idle). At 8 lanes the `axi` run of the RTL of 78b5209 failed that rule in a job with random gaps; the mended RTL passed it at the one seed that was run.
+- `flow/threshold_eco.tcl` holds two blocks of the same shape (the threshold move of a hold path's cells and of a slow edge's loads), and `flow/scan_order.tcl` and `flow/scan_stitch.tcl` each move a chain's end flop with a loop of the same shape, left as run.
 
 ## Hand-off views
 
@@ -129,15 +146,16 @@ Verilog, KLayout's Python module, ImageMagick and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (17.5 minutes from a clean clone of 3514f41 with an empty HOME, 14 steps passed; 20.8 minutes for 36c6b69 beside a layout run on 8 threads and a sign-off run) |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the model's self-test, the reset check, the flow through placement with the constraint checks run beside the floorplan, the early sign-off on the global placement, the floorplan check and its fault test, and the threshold mix (15.1 minutes from a clean clone of 0ca5184 with an empty HOME, 14 steps passed, beside a sign-off run; 16.7 minutes for 4404c39 beside a layout run) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement (stages rerun when their inputs' content changes) |
 | `make cts`, `make grt`, `make route`, `make layout` | clock tree, global route, detailed route, and the final stage with its threshold ECO, netlist, parasitics and GDS (8 threads, about 2.5 hours after placement) |
-| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R9 reached the GDS in 1 hour 35 minutes from a fresh clean checkout, and sign-off with the own checks took 40 minutes more); `SIGNOFF_RECORD=1 make signoff` writes `runs/signoff.csv` in place of comparing it |
+| `make signoff` | the layout, then `signoff run` in full beside the own checks: clock report, scan flush, reset check, floorplan, Vt mix, power ratios, views and the integration trial, each with its fault test (run R12 reached the GDS in 1 hour 23 minutes from a fresh clean checkout beside another layout run, and sign-off with the own checks took 40 minutes more); `SIGNOFF_RECORD=1 make signoff` writes `runs/signoff.csv` in place of comparing it |
 | `make views`, `make integration-trial` | the hand-off views and their trial |
 | `make power` | standard-cell power at idle, quarter and full rate on the routed database (`doc/power.rst`) |
-| `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`; not used in the release) |
+| `make eco` | timing ECO with rerouting on the routed database, in three sessions (run E3 in `runs/e3_eco.rst`, on the routed database of commit 170c0c2; not used in the release, and not run since) |
 | `make floorplan-picture`, `make place-report` | the picture above; cells, thresholds and worst paths by unit after placement |
-| `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
+| `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` (`python3 model/make_cases.py rate` writes only `rate.hex`) |
+| `scripts/rate_sweep.sh` | the rate jobs of `test=axi` over write and read latency at 16 and 8 lanes (run M1) |
 
 Documents: `doc/specification.rst` (the design, its clocking, verification
 and sizes), `doc/interface.rst` (ports, registers and transactions),
